@@ -27,7 +27,9 @@ Name               Value  Meaning
 =================  =====  ==========================================
 
 Every pointer is 8 bits: bit 7 is the wrap bit and bits 6:0 the entry index. An entry
-index is ``{segment[2:0], slot[3:0]}``. The distance from pointer ``a`` to pointer
+index is ``{segment[2:0], slot[3:0]}``. That index fills the 128 entries only at 16
+entries a tile, so the RTL is built and verified at ``ENTRIES`` = 16 alone. A smaller
+tile would leave holes in the index, which the pointers would have to skip. The distance from pointer ``a`` to pointer
 ``b`` is ``b - a`` in 8-bit arithmetic, which runs from 0 to 128 for any two legal
 pointers, so a full queue (distance 128) is never read as empty (distance 0).
 
@@ -150,8 +152,9 @@ Port                Width  Dir  Meaning
 Timing inside the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* End of cycle ``n``: every input except ``clk``, ``segment`` and the scan pins is
-  registered (the tile input registers, S2 for the loads).
+* End of cycle ``n``: every input except ``clk`` and the scan pins is registered (the
+  tile input registers, S2 for the loads). ``segment`` is registered too, although it
+  comes from tie cells, so that its paths into the decode are timed like any other.
 * Cycle ``n+1``: the compare runs on the registered loads against the entries as
   they stand in ``n+1``. The entries take the registered writes, clears and releases
   at the end of ``n+1``. The read selects the entry as it stands in ``n+1``.

@@ -1,0 +1,112 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+
+# save_image renders without a display.
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD   = openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE_HASH = flow/common/stage_hash.sh
+KIT_TCL    = flow/common/asap7.tcl flow/common/scan.tcl
+
+# The platform sets its own DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all tile-synth tile-floorplan tile-scan tile-pdn tile-place clean-tile ci ci-function ci-tile ci-top model FORCE
+all: tile-place
+
+# SEGMENT TILE
+TILE        = build/sq_tile
+TILE_FLOW   = flow/sq_tile
+TILE_RTL    = rtl/sq_pkg.sv rtl/sq_clock_gate.sv $(sort $(wildcard rtl/sq_tile*.sv))
+TILE_ORFS   = $(MAKE) -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
+              WORK_HOME=$(TILE)/orfs \
+              NUM_CORES=$(THREADS) \
+              DONT_USE_CELLS="$(DONT_USE_CELLS)"
+TILE_RESULT = $(TILE)/orfs/results/asap7/sq_tile/base
+TILE_REPORT = $(TILE)/orfs/reports/asap7/sq_tile/base
+
+tile-synth:     $(TILE)/synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-scan:      $(TILE)/3_scan.odb
+tile-pdn:       $(TILE)/4_pdn.odb
+tile-place:     $(TILE)/5_place.odb
+
+# synthesis
+$(TILE)/hash/synth: FORCE
+	@$(STAGE_HASH) $@ $(TILE_RTL) $(TILE_FLOW)/config.mk \
+	  "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FLOW_HOME=$(FLOW_HOME)"
+
+$(TILE)/synth.v: $(TILE)/hash/synth | $(TILE)/logs
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth 2>&1 | tee $(TILE)/logs/1_synth.log
+	cp $(TILE_RESULT)/1_2_yosys.v $@
+	cp $(TILE_REPORT)/synth_stat.txt $(TILE)/synth_stat.txt
+
+# floorplan, pins and taps
+$(TILE)/hash/floorplan: FORCE $(TILE)/synth.v
+	@$(STAGE_HASH) $@ $(TILE)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/grid.tcl $(KIT_TCL)
+
+$(TILE)/2_floorplan.odb: $(TILE)/hash/floorplan | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log
+
+# scan flops
+$(TILE)/hash/scan: FORCE $(TILE)/2_floorplan.odb
+	@$(STAGE_HASH) $@ $(TILE)/2_floorplan.odb $(TILE_FLOW)/scan.tcl $(KIT_TCL)
+
+$(TILE)/3_scan.odb: $(TILE)/hash/scan | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/scan.tcl 2>&1 | tee $(TILE)/logs/3_scan.log
+
+# power grid
+$(TILE)/hash/pdn: FORCE $(TILE)/3_scan.odb
+	@$(STAGE_HASH) $@ $(TILE)/3_scan.odb $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/grid.tcl $(KIT_TCL)
+
+$(TILE)/4_pdn.odb: $(TILE)/hash/pdn | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/pdn.tcl 2>&1 | tee $(TILE)/logs/4_pdn.log
+
+# placement, chain stitching and design repair
+$(TILE)/hash/place: FORCE $(TILE)/4_pdn.odb
+	@$(STAGE_HASH) $@ $(TILE)/4_pdn.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
+
+$(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
+
+$(TILE)/logs:
+	mkdir -p $@
+
+clean-tile:
+	rm -rf $(TILE)
+
+# CONTINUOUS INTEGRATION
+# The function checks of both levels run beside the tile's flow through placement.
+CI          = build/ci
+SIGNOFF     = signoff run
+CI_CHECKS   = lock,design,bench
+TARGETS     = $(OPENROAD) scripts/check_targets.tcl
+
+ci:
+	$(MAKE) -j3 ci-function-sq_tile ci-function-mouhoun_sq ci-tile
+	$(MAKE) ci-top
+	@echo "CI PASS"
+
+ci-function-%:
+	@mkdir -p $(CI)
+	$(SIGNOFF) signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/$*.function 2>&1 | tee $(CI)/$*.function.log
+	@grep -q "^SIGNOFF PARTIAL" $(CI)/$*.function.log
+
+ci-tile: tile-place
+	@mkdir -p $(CI)
+	$(SIGNOFF) signoff/sq_tile.toml --early $(TILE)/5_place.odb -j $(THREADS) --out $(CI)/sq_tile.early 2>&1 | tee $(CI)/sq_tile.early.log
+	@grep -q "^SIGNOFF PARTIAL" $(CI)/sq_tile.early.log
+	LEVEL=sq_tile STAGE=floorplan ODB=$(TILE)/4_pdn.odb $(TARGETS) 2>&1 | tee $(CI)/sq_tile.targets_floorplan.log
+	LEVEL=sq_tile ODB=$(TILE)/5_place.odb $(TARGETS) 2>&1 | tee $(CI)/sq_tile.targets.log
+	@# the check must fail on a tile pin moved to the north edge
+	! LEVEL=sq_tile ODB=$(TILE)/5_place.odb TAMPER=tests/cases/targets_pin_north.tcl $(TARGETS) > $(CI)/sq_tile.targets_bad.log 2>&1
+	@grep -q "^FAIL pin_side" $(CI)/sq_tile.targets_bad.log
+
+FORCE:

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and
+every fault that a case showed is listed below with the fix now in the specification.
+Rows 16 to 19 come from a second review of the plan, and each of those faults was
+confirmed. Tests are runs of the top-level testbench, and a row marked planned has not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With only the load's age, a tile cannot tell older stores from younger. A load
+       with age 0 in an empty queue, then a younger store to its address at entry 0,
+       makes the load replay forever.
+     - serious
+     - The top broadcasts ``search_head``, and an entry is older when it is valid and
+       lies in [``search_head``, age) (interface specification, section The load's
+       age).
+     - planned: test=wrap
+   * - 2
+     - In a bundle of store A, load L and store B at tail 10, the tail at dispatch
+       gives L an age of 10 or 12 instead of 11.
+     - serious
+     - The age is the pointer that the first store younger than the load takes
+       (interface specification, section The load's age).
+     - planned: test=bundles
+   * - 3
+     - A store drained in cycle ``d`` and cleared from ``d+1`` is missed by a load
+       presented in ``d-1`` or ``d`` whose L1 read ran before the L1 write.
+     - serious
+     - ``search_head`` trails ``head``, and a drained entry stays searchable for
+       ``K`` cycles. The L1 assumption is stated at the drain port (interface
+       specification, section Drain).
+     - planned: test=drain_window
+   * - 4
+     - With pointers modulo 128, 128 allocations give head 0x00 and tail 0x80, the
+       queue reads empty and the 129th allocation overwrites the oldest store.
+     - serious
+     - Pointers carry a wrap bit, and a distance runs from 0 to 128 (interface
+       specification, section Pointers).
+     - planned: test=wrap
+   * - 5
+     - ``rst_n`` sampled low between two ``axi_clk`` edges lets an AXI read complete
+       while the core logic is in reset.
+     - serious
+     - The core reset register loads ``rst_n`` only on ``clk`` edges where
+       ``axi_clk`` rises, and the AXI readies follow it (plan, section Resets).
+     - planned: test=reset_core, test=reset_both
+   * - 6
+     - After ``rst_n`` low for 3 cycles in mid-traffic, ``st_free`` reads 128 and two
+       allocations are dropped, so the core's tail is two entries off for good.
+     - serious
+     - ``sq_ready`` is 0 through the reset, with ``st_free`` at 0 and every core-side
+       input ignored (interface specification, section Queue ready).
+     - planned: test=reset_core, test=reset_axi, test=reset_both
+   * - 7
+     - From a column-3 tile's S3 register, four merges and 330 um of spine take about
+       1.3 ns at SS against 1.176 ns.
+     - serious
+     - S4 registers the east half's pick at the middle of the spine and each west
+       column's pair pick, and S5 merges them (plan, section Split pick).
+     - planned: placed timing of the split pick (runs/)
+   * - 8
+     - 80 mW at 0.7 V over 12 VDD bumps is 9.5 mA a bump, not 5 mA, and the top's
+       drop of 2.2 to 2.9% exceeds its share of 1.8%.
+     - serious
+     - M8, M9 and the V7 and V8 arrays are sized for 12 mA a bump, and the 2.4% is
+       shared as 0.4% in the tile and 2.0% in the top (plan, section Power grid and
+       bumps).
+     - planned: first sign-off power and drop (runs/), with the per-instance sum
+   * - 9
+     - With head 0 and tail 126, two allocations in each of two cycles on one reading
+       of ``st_free`` overwrite entries 0 and 1.
+     - minor
+     - ``st_free`` in cycle ``c`` counts every allocation presented before ``c``
+       (interface specification, section Store writes).
+     - planned: test=bursts
+   * - 10
+     - An allocation in a flush cycle leaves a wrong-path store valid at ``commit``,
+       and later data writes land one entry off.
+     - minor
+     - A flush drops the allocations and data writes of its own cycle (interface
+       specification, section Retire and flush).
+     - planned: test=flush
+   * - 11
+     - A store retired before its data write is drained with stale data, and the
+       late write lands on a free entry.
+     - minor
+     - Drain waits for retired and data-ready, and retiring a store without data is a
+       counted protocol error (interface specification, section Drain).
+     - planned: test=protocol
+   * - 12
+     - ``head``, gated by the drain handshake, keeps 0x37 through ``rst_n`` while
+       ``drain_ready`` is low.
+     - minor
+     - Every clock gate's enable includes its registers' reset and clears (plan,
+       section Resets).
+     - planned: test=reset_core with ``drain_ready`` low, and the four-state
+       simulation after reset
+   * - 13
+     - A drain read from a column-0 tile back to the east end is about 970 um of wire
+       plus decode and multiplexer, 1.25 to 1.41 ns.
+     - minor
+     - The read is pipelined through the tile's registers from a pointer that runs
+       ahead of ``head``, and the drain buffer holds at least three entries (plan,
+       section Spine).
+     - planned: test=workload, also after ``drain_ready`` falls and rises
+   * - 14
+     - ``scan_en`` timed in ``func`` reaches about 2,300 SE pins a tile and every
+       clock gate's test enable with about 15 ps to spare.
+     - minor
+     - ``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` times it
+       against ``scan_clk`` (plan, section Clocks and modes).
+     - planned: sign-off timing in func and shift
+   * - 15
+     - Twenty entries a tile need a 9-bit pointer and about 26,000 cells, which do not
+       fit the footprint at 52%, and fewer than 16 give fewer than 128 stores.
+     - minor
+     - ``ENTRIES`` stays 16 unless the first synthesis is far off 22,000 cells, and
+       moves only within 12 to 16 (plan, section Entries per tile).
+     - planned: first synthesis of ``sq_tile``
+   * - 16
+     - A load misses an older store of its own bundle, because the store's entry
+       write reaches the tile after the load's compare.
+     - serious
+     - A same-cycle bypass in the spine compares each load with the store writes of
+       its cycle, and its candidate outranks the tiles' at S5 (microarchitecture,
+       section Load search pipeline).
+     - planned: test=bundles, test=collisions
+   * - 17
+     - With ``K`` set from the L1 write latency alone, a load presented in the drain
+       cycle reads the L1 before the write and compares two cycles later, after the
+       store has left the window.
+     - serious
+     - Each load carries the ``search_head`` of its own cycle. The specification
+       states that the L1 is read no earlier than the load's presentation and derives
+       ``K = 3`` from a write latency of 3 (interface specification, section Drain).
+     - planned: test=drain_window
+   * - 18
+     - ``st_free`` arrives too late in its cycle for the core to decide that cycle's
+       allocations from it.
+     - minor
+     - The core registers ``st_free`` and allocates in ``c+1`` at most ``st_free(c)``
+       minus its allocations in ``c`` (interface specification, section Store
+       writes).
+     - planned: test=bursts
+   * - 19
+     - A core reset taken while an accepted AXI read waits for its entry readout
+       leaves the master waiting for ``s_axi_rvalid``.
+     - serious
+     - The state of an accepted access lives in the AXI domain, and the read
+       completes with ``SLVERR`` and zero data (interface specification, section
+       Clocks and resets).
+     - planned: test=reset_core, test=axi

@@ -1,0 +1,118 @@
+Integration notes
+=================
+
+Mouhoun-SQ is delivered as one hard block of 440 x 165 um, the top ``mouhoun_sq`` with
+eight placed copies of the segment tile ``sq_tile``. It connects to the core's load
+pipeline on the west edge, to the store data path and reorder buffer on the south
+edge, to the L1 data cache on the east edge and to an AXI4-Lite master on the north
+edge. The ports, their rules and the register map are in the interface specification.
+This note lists what the chip around the block must do to meet that specification.
+
+Core
+----
+
+The core keeps a copy of the queue's pointers from its own allocations, retires and
+flushes, and must follow these rules of the interface specification:
+
+* A load's ``ldN_age`` is the pointer that the first store younger than the load
+  takes. In a bundle that mixes stores and loads, the core adds the older stores of
+  the same bundle to the tail (section The load's age).
+* The core registers ``st_free``, because its port budget leaves no time for the
+  allocation logic in the same cycle. In cycle ``c+1`` the core allocates at most
+  ``st_free`` of cycle ``c`` minus its allocations in cycle ``c`` (section Store
+  writes).
+* While ``sq_ready`` is 0 the queue ignores every load, store write, retire count and
+  flush. The core resets its pointer copies when it sees ``sq_ready`` at 0 and starts
+  again in the first cycle in which it is 1 (section Queue ready).
+* Retire, flush and the store writes of one cycle take effect in that order. A flush
+  drops the allocations and data writes presented in its own cycle, so the core must
+  not count them in its tail (section Retire and flush).
+* A result arrives five cycles after its load. The core takes the bytes with
+  ``resN_hit`` set from the queue and the others from the L1, replays the load when
+  ``resN_replay`` is set, and discards results of loads on a flushed path.
+* A protocol error is counted and flagged but never stops the queue. A correct core
+  causes none, so the flag is worth a check in the chip's tests.
+
+L1 data cache
+-------------
+
+The drain port offers one committed store at a time with a valid and ready handshake,
+and sustains one drain a cycle while retired stores with data wait. A drained store
+stays searchable for ``K = 3`` cycles after its handshake. This is correct only under
+two assumptions that the chip must hold (interface specification, section Drain):
+
+* the L1 makes a store written by a drain handshake in cycle ``d`` visible to its
+  reads from cycle ``d+3`` on, a write latency of at most 3, and
+* the core reads the L1 for a load no earlier than the cycle in which it presents the
+  load to the queue.
+
+An L1 with a longer write latency needs ``K`` raised to match (``DRAIN_DELAY`` in the
+package of sizes) and the block rebuilt. A larger ``K`` holds drained entries longer
+and lowers ``st_free`` under sustained draining.
+
+Clock controller
+----------------
+
+* ``clk`` enters at the south die centre. The clock tree of the block starts at that
+  port, and the block's timing views include its insertion delay.
+* ``axi_clk_en`` must be high in every other core cycle, without a gap, also during
+  either reset. It sets the phase of ``axi_clk``, which rises at the ``clk`` edge that
+  ends a cycle with ``axi_clk_en`` high. The core reset is taken only at such edges,
+  so a stopped ``axi_clk_en`` also stops the core reset.
+* The AXI master must run on a clock with the edges of ``axi_clk``. The AXI ports have
+  1.1 ns each way against ``axi_clk``.
+
+Resets
+------
+
+``rst_n`` and ``s_axi_aresetn`` are active low and synchronous, and may be asserted
+alone or together, in any order. Their minimum lengths, and what each reset alone
+clears, are in the interface specification (section Clocks and resets). The master
+holds its valids low while ``s_axi_aresetn`` is low. An entry readout that was
+accepted and still waits when the core reset is taken completes with ``SLVERR`` and
+zero data, so the master is never left waiting.
+
+Scan
+----
+
+* The block has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, 64 in
+  the tiles and 8 in the top, each of at most 400 flops. The scan pins are split
+  between the north and south edges.
+* ``scan_en`` selects shift and also opens every clock gate. It must be held at 0 in
+  functional operation, because the functional timing assumes it constant.
+* Shift runs at up to 100 MHz on ``clk``. Every chain inverts at each flop, so the
+  pattern on ``scan_out`` is the pattern shifted in, inverted once per flop of the
+  chain. The stitched order of each chain is in the final netlist.
+
+Power
+-----
+
+Bumps lie on a 55 um grid at x = 27.5 + 55i and y = 27.5 + 55j over the whole block,
+VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power layers
+are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
+straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
+those points, so the package and bump drop are the chip's. The grid is sized for
+12 mA a bump at 1.25 times the peak workload, until the first sign-off power figure
+replaces this estimate (plan, section Power grid and bumps). The chip must route no
+signal over the block on M8 or M9.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the final databases of the two levels.
+
+===============  =====================  ===============================================
+View             Levels                 Contents
+===============  =====================  ===============================================
+GDS              tile, top              the top merged with the tile's layout
+LEF              tile, top              the tile abstract with its M6 grid pattern as
+                                        power pins and its open M6 bands, and the top
+                                        abstract with its M9 straps as power pins
+Liberty          tile, top              SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+                                        (0.77 V, 0 C), ``func`` mode
+netlist          tile, top              Verilog after routing, with scan stitched
+SPEF             tile, top              extracted parasitics for each corner
+SDC              tile, top              ``func`` and ``shift``
+reports          tile, top              timing in both modes and static IR drop per
+                                        tile instance
+===============  =====================  ===============================================

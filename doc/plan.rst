@@ -1,0 +1,358 @@
+Plan
+====
+
+Mouhoun-SQ is built in two levels. The segment tile ``sq_tile`` is hardened once and
+placed eight times, in two rows of four, and the top ``mouhoun_sq`` holds the spine
+logic between the rows. The target is ASAP7 at 850 MHz at the slow corner (SS,
+0.63 V, 100 C) with no memory macros. The behaviour at the ports is given in the
+interface specification, and the pipeline, the tile's ports and the top's modules in
+the microarchitecture note.
+
+Levels
+------
+
+=============  ==============  =================  ======  ===========================
+Level          Module          Planned cells      Copies  Layers
+=============  ==============  =================  ======  ===========================
+segment tile   ``sq_tile``     22,000             8       M1 to M6
+top            ``mouhoun_sq``  14,000 of its own  1       M1 to M7, M8 and M9 power
+=============  ==============  =================  ======  ===========================
+
+The design therefore places about 190,000 cells, of which 36,000 are unique. The tile
+is built first, and the top reads its abstract, Liberty and netlist.
+
+Clocks and modes
+----------------
+
+=============  =====================================================  ========  ========
+Clock          Source                                                 Period    Mode
+=============  =====================================================  ========  ========
+``clk``        port ``clk``                                           1.176 ns  ``func``
+``axi_clk``    generated on the output of the AXI clock gate,         2.352 ns  ``func``
+               edges 1, 2 and 5 of ``clk``
+``scan_clk``   port ``clk``                                           10 ns     ``shift``
+=============  =====================================================  ========  ========
+
+Every clock has a setup uncertainty of 35 ps and a hold uncertainty of 8 ps.
+
+* The AXI clock gate passes one pulse of ``clk`` in every cycle in which the input
+  ``axi_clk_en`` is high. The clock controller drives it high in every other cycle,
+  so ``axi_clk`` rises with a ``clk`` edge, falls half a ``clk`` period later and
+  rises again two ``clk`` periods later. Its high time is 0.588 ns.
+* Paths between ``clk`` and ``axi_clk`` are timed as synchronous. The tightest of
+  them has one ``clk`` period, and none needs an exception or a synchronizer.
+* ``func`` holds ``scan_en`` at 0 by case analysis, so the scan multiplexers and the
+  clock gates' test enables are not timed in it. There is no test-mode pin.
+* ``shift`` defines ``scan_clk`` on port ``clk`` and holds nothing. ``scan_en`` is
+  an input timed against ``scan_clk``, so both the shift paths and the slow capture
+  paths are timed. The clock gates pass the clock while ``scan_en`` is 1, and the
+  AXI registers shift on ``scan_clk`` through their gate.
+
+Resets
+------
+
+Both resets are active low and synchronous. No ASAP7 scan flop has an asynchronous
+reset, so every flop with a reset takes it through its data input, and every clock
+gate's enable includes its registers' reset and clears.
+
+* ``rst_n`` is loaded into the core reset register in ``sq_reset`` only at ``clk``
+  edges where ``axi_clk`` also rises, so both domains enter and leave reset on one
+  edge. Each tile registers the core reset once more and leaves reset one cycle
+  after the top. ``sq_ready`` rises only when every tile is out of reset.
+* ``s_axi_aresetn`` is sampled on ``axi_clk`` edges and clears the AXI domain only.
+* The minimum lengths are given in the interface specification (section Clocks and
+  resets). The core reset's length covers the wait for an ``axi_clk`` edge and the
+  cycle by which the tiles lag the top. Every pipeline register is cleared at the
+  one edge that takes the reset, so the five-stage load pipeline adds no length.
+* The reset nets are timed as data paths in ``func``. The top's core reset fans out
+  to the top's flops and to eight tile pins only, because each tile rebuffers a
+  registered copy.
+
+Entries per tile
+----------------
+
+The number of entries per tile (``ENTRIES`` in the package of sizes) moves the
+tile's size most. We plan 16. Of the range of 12 to 20 accepted after trial
+synthesis, we keep only 12 to 16, for two reasons:
+
+* The 8-bit age pointer is a wrap bit and a 7-bit index, so the queue can hold at
+  most 128 entries. Twenty entries a tile would need a 9-bit pointer.
+* At 20 entries the tile grows to about 26,000 cells, about 3,440 um² at the average
+  cell area below. At 52% that needs 6,610 um², more than the 6,050 um² of the
+  110 x 55 um footprint.
+
+Only 16 gives the required 128 stores, so ``ENTRIES`` moves only if the first
+synthesis is far off 22,000 cells, that is outside the window that fits the footprint
+(see Floorplan). The first synthesis count is recorded in the run table and here.
+
+========================================  ===================  =================
+Figure                                    Plan (estimate)      Measured
+========================================  ===================  =================
+first synthesis of ``sq_tile``, cells     22,000               not yet measured
+first synthesis of ``sq_tile``, flops     2,700                not yet measured
+first synthesis of ``mouhoun_sq``, cells  14,000 of its own    not yet measured
+first synthesis of ``mouhoun_sq``, flops  3,000 to 3,300       not yet measured
+========================================  ===================  =================
+
+Floorplan
+---------
+
+The die is 440 x 165 um. Bumps lie on a 55 um grid at x = 27.5 + 55i and
+y = 27.5 + 55j (i from 0 to 7, j from 0 to 2), 24 in all, with VDD where i + j is
+even. Each tile has a footprint of 110 x 55 um, its outline plus channel, which is two
+bump pitches across and one up. Eight footprints fill the north and south rows, and the
+spine takes the middle row from y = 55 to 110 um.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline follows from the tile's cell area at 52% utilization and an aspect near
+2:1. Until the first synthesis we estimate the cell area from the planned count:
+
+* about 2,700 flops (1,840 in 16 entries of 115 bits, 462 input registers, 264
+  candidate and 115 read registers) as ``SDFHx1`` at 1.35 x 0.27 um, 0.365 um² each,
+  which is 980 um²,
+* about 19,300 other cells at about 0.10 um², a typical ASAP7 average once the thin
+  and fractional drives are barred (``INVx1`` is 0.044 um², ``NAND2x1`` 0.087 um²,
+  ``XOR2x2`` 0.160 um²), which is 1,930 um²,
+* so 2,910 um² in all, or 0.132 um² a cell.
+
+At 52% the core needs 5,590 um². The floorplan script rounds the core to row pairs
+(0.54 um) in height and 0.432 um steps in width at 2:1, and adds one step and one row
+pair on each side. At the estimate that gives a core of 105.8 x 52.9 um and an
+outline of 106.7 x 54.0 um. The script redraws it from the synthesized area.
+
+The outline fits the footprint for a cell area from about 2,500 to 3,000 um², with
+outlines from 98.5 x 50.2 to 108.9 x 54.5 um and channels from 11.5 to 1.1 um. At
+0.132 um² a cell that is about 18,900 to 22,700 cells. The planned 22,000 cells sit
+near the top of this window, so the tile has little room to grow at 52%, and the
+first synthesis area is the first figure we check.
+
+Rows, channels and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The north row is placed R0 and the south row MX, so every tile's pin edge faces
+  the spine. Each outline abuts the spine and is centred across its footprint.
+* The plain channels between tiles are 3.3 um across at the estimate, with no cells,
+  within the 12 um limit. The 1.0 um left in each footprint at the north and south die
+  edges (three rows at the estimate) holds the top's port buffers.
+* Segment ``s`` sits in column ``s >> 1`` (column 0 at the west end) and in the north
+  row when ``s`` is odd:
+
+  ==========  ========  ========  ========  ========
+  Row         Column 0  Column 1  Column 2  Column 3
+  ==========  ========  ========  ========  ========
+  north (R0)  1         3         5         7
+  south (MX)  0         2         4         6
+  ==========  ========  ========  ========  ========
+
+* Tile pins, 475 inputs and 387 outputs, lie on the pin edge on M3 and M5, ordered by
+  byte lane, lanes 0 to 3 west and 4 to 7 east of the address and control pins in the
+  middle. The 106 um edge has 2,960 M3 tracks at 36 nm and 2,220 M5 tracks at 48 nm,
+  so the pins take about one track in six.
+
+Spine
+~~~~~
+
+From west to east the spine holds the load path (S1 registers, same-cycle bypass, the
+S4 pick groups of columns 0 and 1, S5 results), the store control, the east pick group
+at the middle (x = 220 um), the AXI block and counters, and the drain with its buffer
+at the east end. It is 55 um high because of the bump pitch, not its cell area, and
+it is bound by routing. Its cell utilization will be low.
+
+A drain or readout read runs from the east end to the far column and back along the
+OR chain, about 970 um with decode and multiplexer, which does not fit one cycle. The
+read is therefore pipelined through the tile's input and read registers and issued
+from a pointer that runs ahead of ``head``. The drain buffer holds at least three
+entries, one for each read in flight, to sustain one drain a cycle.
+
+The heaviest crossing is the boundary between columns 0 and 1 (x = 110 um), estimated
+from the microarchitecture's buses:
+
+==========================================================  =========  ======
+Bus                                                         Direction  Bits
+==========================================================  =========  ======
+load broadcast (3 x valid, word address, mask, age) and     east       182
+``search_head``
+partial picks of segments 2 and 3 and of segments 4 to 7    west       672
+(24 bytes x hit, ready, data, 4-bit rank)
+store write, flush, release and read buses                  east       279
+read return (OR chain)                                      east       115
+total                                                                  1,248
+==========================================================  =========  ======
+
+The load path's buses alone are about 850 bits, about 900 with their controls. The
+spine's horizontal tracks are 1,145 on M4 (48 nm pitch) and 859 on M6 (64 nm),
+2,004 in all before power straps, and the M6 bands that the tiles leave open add
+about 560 more (below). The worst crossing thus uses about 62% of the spine's
+tracks, or half with the bands. M3, M5 and M7 carry the vertical drops to the tile
+pins.
+
+Top pin edges
+~~~~~~~~~~~~~
+
+=======================================================  =====  ====  ===========================
+Ports                                                    Edge   Pins  Placement
+=======================================================  =====  ====  ===========================
+load requests and results                                west   405   spine span, M4 and M6
+store writes, ``st_free``, ``sq_ready``, retire, flush   south  258   below the store control
+``clk``, ``axi_clk_en``, ``rst_n``                       south  3     die centre, x = 220 um
+drain                                                    east   115   spine span, M4 and M6
+AXI4-Lite and ``s_axi_aresetn``                          north  107   above the AXI block
+``scan_en``, ``scan_in``, ``scan_out``                   north  145   split between the edges
+                                                         and
+                                                         south
+=======================================================  =====  ====  ===========================
+
+The west and east pins fit within the spine's 55 um of edge, so they never cross a
+tile. North and south pins reach the spine through the channels and over the tiles on
+M7, where a tile's width holds about 1,660 tracks.
+
+Layers
+------
+
+* The tile routes M1 to M6. Its grid is M1 and M2 rails, M5 vertical and M6
+  horizontal straps, and the M6 straps are its power pins. One third of its M6 tracks,
+  281 of the 843 over the outline, are left to the top as bands that the abstract
+  leaves open. The byte multiplexers are wire-bound, and the utilization of 52%
+  allows for the lost M6.
+* The top routes signals up to M7. M7 vertical straps drop from the mesh to the
+  tiles' M6 pins and to the spine's grid.
+* M8 horizontal and M9 vertical straps carry power only.
+
+Power grid and bumps
+--------------------
+
+The spine's centre line (y = 82.5 um) is a bump row. Every tile, mirrored or not,
+therefore has its VDD bump at (27.5, 27.5) and its VSS bump at (82.5, 27.5) in its
+footprint, and all instances share one grid pattern. A footprint 55 um across would
+swap the rails between neighbours, which is why the tiles are wide rather than tall.
+
+* M9 straps run under each bump column and M8 straps under each bump row, in VDD and
+  VSS pairs fine enough that every bump pad lands on straps of its own rail. Sign-off
+  feeds each rail at points on the M9 straps under each pad.
+* The first estimate of power at the typical corner is 40 to 80 mW. Over 12 VDD
+  bumps at 0.7 V that is 4.8 to 9.5 mA a bump, and up to 11.9 mA at 1.25 times.
+  M8, M9 and the V7 and V8 arrays are sized for 12 mA a bump. The first sign-off
+  power figure replaces this estimate.
+* The peak workload is the testbench's sustained run (three searches, one store
+  write and one drain per cycle with the queue full), whose activity feeds the drop
+  analysis.
+
+The drop limit is 3% of the supply at 1.25 times the peak workload's power. Drop
+scales with current, so the limit is 2.4% at the workload's power. Because the
+drops of the two levels add, we share it out:
+
+==========  =====  ===================================================================
+Level       Share  Basis
+==========  =====  ===================================================================
+tile        0.4%   tile grid, fed ideally at its M6 pins
+top         2.0%   each bump's current spread over 6,050 um² from bumps of one rail
+                   78 um apart, up to the tiles' M6 pins
+==========  =====  ===================================================================
+
+A project script adds the tile's drop to the top's drop at the pins of each of the
+eight instances and holds the sum within 2.4%.
+
+Port budgets
+------------
+
+Budgets are in ns from the mean clock arrival at the port registers. Every top port
+has a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load, and every minimum delay is 0.
+
+=======================================  =====  =========================================
+Top ports                                Edge   Budget in ``func``
+=======================================  =====  =========================================
+load requests                            west   input 0.53
+results                                  west   output 0.59
+store writes                             south  input 0.47
+retire and flush                         south  input 0.41
+``st_free``, ``sq_ready``                south  output 0.47
+drain                                    east   0.47 each way
+AXI4-Lite                                north  1.1 each way against ``axi_clk``
+``axi_clk_en``, ``rst_n``, scan          south  input 0.47, output 0.47
+                                         and
+                                         north
+=======================================  =====  =========================================
+
+In ``shift`` every port of both levels has 3.0 ns each way against ``scan_clk``.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input is registered at the pin edge, and every tile output comes from a
+register. The tile therefore needs only a short piece of each cycle, and most of it is
+given to the spine.
+
+============  ======================  ===============  =====================================
+Tile ports    Top's share (budget)    Left in tile     Top's path in its share
+============  ======================  ===============  =====================================
+inputs        0.70 ns                 0.476 ns         clock-to-output of the S1, store or
+                                                       read registers, then up to about
+                                                       440 um of buffered spine wire
+outputs       0.80 ns                 0.376 ns         about 165 um of spine and two merge
+                                                       levels to the S4 pick registers
+============  ======================  ===============  =====================================
+
+The time left in the tile includes the 35 ps setup uncertainty. The read return from a
+column-0 tile runs about 400 um along the OR chain to the drain buffer at the east end
+within the same 0.80 ns, with more wire than the picks and fewer logic levels. The
+budgets are checked at each level and, by a project script, on flat paths across the
+hierarchy.
+
+Split pick
+~~~~~~~~~~
+
+The cross-segment pick does not fit one cycle at SS. Four merges and 330 um of spine
+are estimated at about 1.3 ns against 1.176 ns, so the pick is split over S4 and S5:
+
+====================  ===================  =============  ============================
+Path                  Capture              Wire           Logic
+                                           (estimate)
+====================  ===================  =============  ============================
+S3 to S4, columns     pick register in     under 60 um    one two-way merge
+0 and 1               the tile's column
+S3 to S4, columns     east pick register   about 165 um   two two-way merge levels
+2 and 3               at x = 220 um
+S4 to S5              result registers at  up to 220 um   merge of three partial picks,
+                      the west end                        bypass override, byte merge,
+                                                          hit mask, replay
+====================  ===================  =============  ============================
+
+Each path has one cycle less the 35 ps uncertainty. The boundary between S4 and S5 is
+tuned from placed timing, and the latency stays at five cycles.
+
+Clock tree
+----------
+
+One tree runs from port ``clk`` at the south die centre to the top's flops, the AXI
+clock gate and the eight tile clock pins. Its trunk runs north through the channel
+between columns 1 and 2, which lies on the die centre, and branches east and west
+along the spine. Each tile's tree is built when the tile is hardened. The
+top's tree allows for the tiles' insertion delay from their timing views, so the
+tile registers and the top's registers see one arrival. The AXI clock gate sits
+beside the AXI block, and its output tree is balanced with the rest.
+
+Scan
+----
+
+* Scan uses ``SDFH`` flops. The clock gates sit behind one wrapper around the ASAP7
+  ICG, with the test enable tied to ``scan_en``.
+* Each tile has 8 chains. At about 2,700 flops they hold about 340 flops each.
+* The top adds 8 chains for its flops, 72 in all, each of at most 400 flops. A count
+  of the top's registers from the microarchitecture gives 3,000 to 3,300 flops against
+  3,200 for eight chains of 400. This is the tightest scan figure, and the first
+  synthesis of the top settles it.
+* ``SDFHx1`` has only a ``QN`` output, so a chain inverts at every flop. The scan
+  shift simulation expects the pattern inverted once per flop.
+* Chains are stitched after synthesis in placement order. Each tile chain is one
+  chain of the top, between a ``scan_in`` port and the ``scan_out`` port of the same
+  number.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT, RVT and SLVT cells. Flops, clock buffers and port drivers
+are LVT, and SLVT is kept for the paths that need it. SLVT stays at most 35% of the
+cells in the tile and, separately, of the top's cells outside the tiles. A project
+script counts it on the routed design of each level.

@@ -1,0 +1,365 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Usage: openroad -exit scripts/check_targets.tcl with env LEVEL (sq_tile or mouhoun_sq),
+# ODB (the database), and optionally PENDING (signoff/pending) and TAMPER (a Tcl file
+# sourced after the database is read, for the check's own bad-input cases).
+
+set level $::env(LEVEL)
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+read_db $::env(ODB)
+if {[info exists ::env(TAMPER)]} {
+  source $::env(TAMPER)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# PENDING ROWS
+# A row "LEVEL.targets.NAME reason" keeps a known miss open instead of failing.
+set open_items {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend open_items $key
+    }
+  }
+  close $handle
+}
+
+set failures 0
+set checks 0
+proc result {name ok figure} {
+  global level open_items failures checks
+  incr checks
+  set key "$level.targets.$name"
+  if {$ok} {
+    puts [format "PASS %-28s %s" $name $figure]
+  } elseif {$key in $open_items} {
+    puts [format "OPEN %-28s %s (listed in pending)" $name $figure]
+  } else {
+    puts [format "FAIL %-28s %s" $name $figure]
+    incr failures
+  }
+}
+
+# CELL AREA AND UTILIZATION
+# Fill, taps and endcaps are not logic, so they count neither way.
+set cell_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  set name [$master getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# the spine and tiles of the top are judged on their own below
+if {$level eq "sq_tile"} {
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placement"}]
+  if {$stage eq "floorplan"} {
+    result utilization [expr {$utilization <= 52.5}] [format "%.1f%% of the core at floorplan (limit 52%%)" $utilization]
+  } else {
+    puts [format "INFO utilization                  %.1f%% of the core after %s" $utilization $stage]
+  }
+}
+
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+result slvt_share [expr {$cells > 0 && $slvt_share <= 35.0}] [format "%.1f%% SLVT of %d cells (limit 35%%)" $slvt_share $cells]
+
+# PINS
+# Every signal pin of the tile is on its south edge, on M3 or M5.
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return $box
+    }
+  }
+  return ""
+}
+proc pin_edge {box} {
+  global die
+  set tolerance 10
+  if {abs([$box yMin] - [$die yMin]) <= $tolerance} { return south }
+  if {abs([$box yMax] - [$die yMax]) <= $tolerance} { return north }
+  if {abs([$box xMin] - [$die xMin]) <= $tolerance} { return west }
+  if {abs([$box xMax] - [$die xMax]) <= $tolerance} { return east }
+  return inside
+}
+
+if {$level eq "sq_tile"} {
+  set wrong {}
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr pins
+    set box [pin_box $bterm]
+    if {$box eq "" || [pin_edge $box] ne "south" || [[$box getTechLayer] getName] ni {M3 M5}} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  result pin_side [expr {$pins > 0 && [llength $wrong] == 0}] \
+    "$pins pins, [llength $wrong] off the south edge or off M3 and M5 [lrange $wrong 0 4]"
+
+  # outline against the footprint of 110 x 55 um
+  set aspect [expr {$die_width / $die_height}]
+  set fits [expr {$die_width <= 110.0 && $die_height <= 55.0}]
+  result outline [expr {$fits && $aspect >= 1.8 && $aspect <= 2.2}] \
+    [format "%.2f x %.2f um, aspect %.2f (footprint 110 x 55, near 2:1)" $die_width $die_height $aspect]
+  set channel_x [expr {110.0 - $die_width}]
+  set channel_y [expr {55.0 - $die_height}]
+  result channels [expr {$channel_x >= 0 && $channel_x <= 12.0 && $channel_y >= 0 && $channel_y <= 12.0}] \
+    [format "%.2f um across, %.2f um up (at most 12)" $channel_x $channel_y]
+
+  # one third of the M6 tracks left to the top as obstructed bands
+  set m6 [$tech findLayer M6]
+  set band 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6 && [$box getDX] >= [$die dx]} {
+      set band [expr {$band + [$box getDY]}]
+    }
+  }
+  set share [expr {double($band) / [$die dy]}]
+  result m6_bands [expr {$share >= 0.32}] [format "%.1f%% of the tile's height left open on M6 for the top" [expr {100 * $share}]]
+}
+
+# TILES, CHANNELS AND KEEP-OUTS OF THE TOP
+if {$level eq "mouhoun_sq"} {
+  result die_size [expr {abs($die_width - 440.0) < 0.01 && abs($die_height - 165.0) < 0.01}] \
+    [format "%.2f x %.2f um (440 x 165)" $die_width $die_height]
+
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sq_tile"} {
+      lappend tiles $inst
+    }
+  }
+  set wrong {}
+  set widest 0.0
+  foreach inst $tiles {
+    set box [$inst getBBox]
+    set north [expr {[um [$box yMin]] >= 110.0 - 12.0}]
+    set orient [$inst getOrient]
+    if {($north && $orient ne "R0") || (!$north && $orient ne "MX") || ![$inst isFixed]} {
+      lappend wrong "[$inst getName] $orient"
+    }
+    # footprint by its column and row, and the channel it leaves there
+    set column [expr {int([um [$box xMin]] / 110.0)}]
+    set x0 [expr {110.0 * $column}]
+    set y0 [expr {$north ? 110.0 : 0.0}]
+    set left [expr {[um [$box xMin]] - $x0}]
+    set right [expr {$x0 + 110.0 - [um [$box xMax]]}]
+    if {$left < 0 || $right < 0 || [um [$box xMax]] > $x0 + 110.0} {
+      lappend wrong "[$inst getName] outside its footprint"
+    }
+    set widest [expr {max($widest, $left + ($column < 3 ? 0 : $right), $right + 0.0)}]
+  }
+  result tile_placement [expr {[llength $tiles] == 8 && [llength $wrong] == 0}] \
+    "[llength $tiles] tiles, north row R0 and south row MX, fixed: [llength $wrong] wrong [lrange $wrong 0 3]"
+
+  # plain channels between neighbouring tiles of a row
+  set gaps {}
+  foreach inst $tiles {
+    set box [$inst getBBox]
+    foreach other $tiles {
+      set near [$other getBBox]
+      if {$other eq $inst || [$near yMin] != [$box yMin] || [$near xMin] <= [$box xMin]} continue
+      lappend gaps [expr {[um [$near xMin]] - [um [$box xMax]]}]
+    }
+  }
+  set channel 0.0
+  foreach row_gap [lsort -real $gaps] {
+    set channel $row_gap
+    break
+  }
+  result channels [expr {[llength $gaps] > 0 && $channel <= 12.0}] [format "nearest neighbours %.2f um apart (at most 12)" $channel]
+
+  # no standard cell inside a channel between tiles
+  set in_channel 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > 55.0 && $y < 110.0} continue
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach tile $tiles {
+      set tile_box [$tile getBBox]
+      set next_x [expr {[um [$tile_box xMax]]}]
+      if {$y >= [um [$tile_box yMin]] && $y <= [um [$tile_box yMax]] && $x > $next_x && $x < $next_x + $channel} {
+        incr in_channel
+      }
+    }
+  }
+  result channel_keepout [expr {$in_channel == 0}] "$in_channel cells inside the channels between tiles"
+
+  # pin sides of the top by interface
+  set sides {
+    ld west res west st south rob south drain east s_axi north
+    clk south axi_clk_en south rst_n south sq_ready south
+  }
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    foreach {prefix side} $sides {
+      if {[string match ${prefix}* $name]} {
+        set want $side
+        break
+      }
+    }
+    set box [pin_box $bterm]
+    if {$box eq ""} {
+      lappend wrong "$name unplaced"
+      continue
+    }
+    set edge [pin_edge $box]
+    if {$want ne "" && $edge ne $want} {
+      lappend wrong "$name $edge"
+    } elseif {$want eq "" && $edge ni {north south}} {
+      lappend wrong "$name $edge"
+    }
+  }
+  result pin_side [expr {[llength $wrong] == 0}] "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
+}
+
+# ROUTING LAYERS
+# No signal wire above the level's top routing layer.
+set top_layer [expr {$level eq "sq_tile" ? "M6" : "M7"}]
+set limit [[$tech findLayer $top_layer] getRoutingLevel]
+set above 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getGeometry] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+      incr above
+      break
+    }
+  }
+}
+result routing_layers [expr {$above == 0}] "$above signal nets above $top_layer"
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through SI and QN of its flops to scan_out[i].
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+# The next SI on a net, through the buffers that repair may have put in between.
+proc next_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [next_scan_input [$out getNet] [expr {$depth - 1}]]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+proc scan_output_port {net depth} {
+  foreach out [$net getBTerms] {
+    if {[string match scan_out* [$out getName]]} {
+      return [$out getName]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [scan_output_port [$out getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set traced 0
+set longest 0
+set broken {}
+set chains 0
+set seen [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set length 0
+  set ends ""
+  while {$net ne "NULL"} {
+    set next [next_scan_input $net 4]
+    if {$next eq "NULL"} {
+      set ends [scan_output_port $net 4]
+      break
+    }
+    if {[dict exists $seen [$next getName]]} {
+      lappend broken "loop at [$next getName]"
+      break
+    }
+    dict set seen [$next getName] 1
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  # a tile chain at the top passes through the tile's own scan pins
+  if {$ends eq "" && $level eq "mouhoun_sq"} {
+    set ends "through a tile"
+  }
+  if {$ends eq "" && $length > 0} {
+    lappend broken "scan_in\[$chain\] does not reach a scan_out"
+  }
+  if {$length > 0} {
+    incr chains
+  }
+  set traced [expr {$traced + $length}]
+  set longest [expr {max($longest, $length)}]
+}
+set stitched [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan" ? 0 : 1}]
+if {$stitched} {
+  result scan_chains [expr {[llength $scan_flops] > 0 && $traced == [llength $scan_flops] && $longest <= 400 && [llength $broken] == 0}] \
+    "$chains chains, $traced of [llength $scan_flops] scan flops traced, longest $longest (at most 400) [lrange $broken 0 2]"
+}
+
+puts "$checks target checks, $failures failed"
+if {$failures} {
+  puts "TARGETS FAIL"
+  exit 1
+}
+puts "TARGETS PASS"

@@ -76,11 +76,103 @@ $(TILE)/hash/place: FORCE $(TILE)/4_pdn.odb
 $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 	$(OPENROAD) $(TILE_FLOW)/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
 
+# clock tree and timing repair at the slow, typical and fast corners
+.PHONY: tile-cts tile-route tile-final tile-views
+tile-cts: $(TILE)/6_cts.odb
+TILE_STAGE_TCL = $(TILE_FLOW)/analysis.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
+
+$(TILE)/hash/cts: FORCE $(TILE)/5_place.odb
+	@$(STAGE_HASH) $@ $(TILE)/5_place.odb $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/cts.tcl $(TILE_STAGE_TCL)
+
+$(TILE)/6_cts.odb: $(TILE)/hash/cts | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/clock_tree.tcl 2>&1 | tee $(TILE)/logs/6_1_tree.log
+	$(OPENROAD) $(TILE_FLOW)/cts.tcl 2>&1 | tee $(TILE)/logs/6_cts.log
+
+# global route and repair on its parasitics
+$(TILE)/hash/grt: FORCE $(TILE)/6_cts.odb
+	@$(STAGE_HASH) $@ $(TILE)/6_cts.odb $(TILE_FLOW)/grt.tcl $(TILE_STAGE_TCL)
+
+$(TILE)/7_grt.odb: $(TILE)/hash/grt | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/grt.tcl 2>&1 | tee $(TILE)/logs/7_grt.log
+
+# detailed route, fill and supply connections
+tile-route: $(TILE)/7_route.odb
+
+$(TILE)/hash/route: FORCE $(TILE)/7_grt.odb
+	@$(STAGE_HASH) $@ $(TILE)/7_grt.odb $(TILE_FLOW)/route.tcl $(TILE_STAGE_TCL)
+
+$(TILE)/7_route.odb: $(TILE)/hash/route | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/route.tcl 2>&1 | tee $(TILE)/logs/7_route.log
+
+# final database, parasitics and GDS
+# The GDS keeps the cells as instances of the kit's layouts. KLayout reads the
+# LEF files from paths relative to the DEF, so the technology file is made
+# beside it.
+tile-final: $(TILE)/final.gds
+KIT_HOME  = $(FLOW_HOME)/platforms/asap7
+TILE_GDS  = $(foreach flavour,L R SL,$(KIT_HOME)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TILE_LEF  = $(KIT_HOME)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L R SL,$(KIT_HOME)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+$(TILE)/hash/final: FORCE $(TILE)/7_route.odb
+	@$(STAGE_HASH) $@ $(TILE)/7_route.odb $(TILE_FLOW)/finish.tcl $(TILE_STAGE_TCL)
+
+$(TILE)/final.odb: $(TILE)/hash/final | $(TILE)/logs
+	$(OPENROAD) $(TILE_FLOW)/finish.tcl 2>&1 | tee $(TILE)/logs/8_final.log
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_HOME)/KLayout/asap7.lyt \
+	  --output $(TILE)/klayout.lyt --lef-files $(TILE_LEF) --reference-dir $(TILE)
+	klayout -zz -rd design_name=sq_tile -rd in_def=$(TILE)/final.def \
+	  -rd in_files="$(TILE_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/8_gds.log
+
+# hand-off views: abstract, timing views one corner a session, netlist,
+# parasitics and constraints
+TILE_VIEWS   = $(TILE)/views
+TILE_CORNERS = SS TT FF
+tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sq_tile_$(corner).lib) \
+            $(addprefix $(TILE_VIEWS)/,sq_tile.lef sq_tile.v sq_tile.spef sq_tile_func.sdc sq_tile_shift.sdc)
+
+.PRECIOUS: $(TILE)/hash/views_%
+$(TILE)/hash/views_%: FORCE $(TILE)/final.odb
+	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef $(TILE_FLOW)/views.tcl $(TILE_STAGE_TCL) "CORNER=$*"
+
+$(TILE_VIEWS)/sq_tile_views.sdc: $(TILE_FLOW)/sq_tile_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEWS)/sq_tile_%.lib: $(TILE)/hash/views_% $(TILE_VIEWS)/sq_tile_views.sdc
+	CORNER=$* $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE)/logs/9_views_$*.log
+
+$(TILE)/hash/abstract: FORCE $(TILE)/final.odb
+	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE_FLOW)/abstract.tcl $(KIT_TCL)
+
+$(TILE_VIEWS)/sq_tile.lef: $(TILE)/hash/abstract
+	@mkdir -p $(@D)
+	$(OPENROAD) $(TILE_FLOW)/abstract.tcl 2>&1 | tee $(TILE)/logs/9_abstract.log
+
+$(TILE_VIEWS)/sq_tile.v: $(TILE)/final.odb
+	@mkdir -p $(@D)
+	cp $(TILE)/final.v $@
+
+$(TILE_VIEWS)/sq_tile.spef: $(TILE)/final.odb
+	@mkdir -p $(@D)
+	cp $(TILE)/final.spef $@
+
+$(TILE_VIEWS)/%.sdc: $(TILE_FLOW)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(TILE)/logs:
 	mkdir -p $@
 
 clean-tile:
 	rm -rf $(TILE)
+
+include flow/mouhoun_sq/top.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the tile's flow through placement.
@@ -108,5 +200,10 @@ ci-tile: tile-place
 	@# the check must fail on a tile pin moved to the north edge
 	! LEVEL=sq_tile ODB=$(TILE)/5_place.odb TAMPER=tests/cases/targets_pin_north.tcl $(TARGETS) > $(CI)/sq_tile.targets_bad.log 2>&1
 	@grep -q "^FAIL pin_side" $(CI)/sq_tile.targets_bad.log
+
+ci-top: top-synth
+	@mkdir -p $(CI)
+	$(SIGNOFF) signoff/mouhoun_sq.toml --early $(TOP)/synth/1_2_yosys.v -j $(THREADS) --out $(CI)/mouhoun_sq.early 2>&1 | tee $(CI)/mouhoun_sq.early.log
+	@grep -q "^SIGNOFF PARTIAL" $(CI)/mouhoun_sq.early.log
 
 FORCE:

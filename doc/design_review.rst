@@ -160,3 +160,10 @@ run yet.
        completes with ``SLVERR`` and zero data (interface specification, section
        Clocks and resets).
      - planned: test=reset_core, test=axi
+   * - 20
+     - The top's first synthesis has 3,647 flops, so its 8 chains would hold 456
+       flops each against the limit of 400.
+     - minor
+     - The top has 10 chains of its own, so the block has 74 scan ports each way
+       (interface specification, section Clocks and resets).
+     - target check of the placed top (scan chains)

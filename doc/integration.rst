@@ -75,8 +75,8 @@ zero data, so the master is never left waiting.
 Scan
 ----
 
-* The block has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, 64 in
-  the tiles and 8 in the top, each of at most 400 flops. The scan pins are split
+* The block has 74 scan chains on ``scan_in[73:0]`` and ``scan_out[73:0]``, 64 in
+  the tiles and 10 in the top, each of at most 400 flops. The scan pins are split
   between the north and south edges.
 * ``scan_en`` selects shift and also opens every clock gate. It must be held at 0 in
   functional operation, because the functional timing assumes it constant.

@@ -18,8 +18,8 @@ Port                 Dir   Meaning
 ``rst_n``            in    core reset, active low, synchronous to ``clk``
 ``s_axi_aresetn``    in    AXI reset, active low, sampled on ``axi_clk`` edges
 ``scan_en``          in    scan shift enable; 0 in functional operation
-``scan_in[71:0]``    in    scan chain inputs
-``scan_out[71:0]``   out   scan chain outputs
+``scan_in[73:0]``    in    scan chain inputs
+``scan_out[73:0]``   out   scan chain outputs
 ===================  ====  ==============================================================
 
 The AXI clock ``axi_clk`` is ``clk`` through an integrated clock gate enabled by

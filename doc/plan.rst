@@ -339,10 +339,10 @@ Scan
 * Scan uses ``SDFH`` flops. The clock gates sit behind one wrapper around the ASAP7
   ICG, with the test enable tied to ``scan_en``.
 * Each tile has 8 chains. At about 2,700 flops they hold about 340 flops each.
-* The top adds 8 chains for its flops, 72 in all, each of at most 400 flops. A count
-  of the top's registers from the microarchitecture gives 3,000 to 3,300 flops against
-  3,200 for eight chains of 400. This is the tightest scan figure, and the first
-  synthesis of the top settles it.
+* The top adds 10 chains for its own flops, 74 in all, each of at most 400 flops. The
+  plan had 8, from a count of 3,000 to 3,300 flops. The first synthesis of the top
+  gave 3,647 flops, 456 a chain with eight chains, so we added two chains and two
+  scan ports each way.
 * ``SDFHx1`` has only a ``QN`` output, so a chain inverts at every flop. The scan
   shift simulation expects the pattern inverted once per flop.
 * Chains are stitched after synthesis in placement order. Each tile chain is one

@@ -18,6 +18,12 @@ package sq_pkg;
   localparam int DATA_BITS = 64;
   localparam int ENTRY_BITS = 2 + WORD_BITS + BYTES + DATA_BITS;
 
+  // SCAN
+  // The top's own 3,600 flops need ten chains to stay within 400 flops a chain.
+  localparam int TILE_CHAINS = 8;
+  localparam int TOP_CHAINS = 10;
+  localparam int SCAN_CHAINS = SEGMENTS * TILE_CHAINS + TOP_CHAINS;
+
   // SEARCH WINDOW
   // A drained entry stays searchable for this many cycles after its handshake,
   // because the L1 makes a write visible to reads three cycles after it.

@@ -1,0 +1,79 @@
+{
+  "top": "sq_tile",
+  "files": [
+    "rtl/sq_pkg.sv",
+    "rtl/sq_clock_gate.sv",
+    "rtl/sq_tile_range.sv",
+    "rtl/sq_tile_entry.sv",
+    "rtl/sq_tile_search.sv",
+    "rtl/sq_tile_pick.sv",
+    "rtl/sq_tile.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mouhoun_sq_tb",
+    "files": [
+      "rtl/sq_reset.sv",
+      "rtl/sq_store_control.sv",
+      "rtl/sq_drain.sv",
+      "rtl/sq_axi.sv",
+      "rtl/sq_counters.sv",
+      "rtl/sq_load_bypass.sv",
+      "rtl/sq_pick_group.sv",
+      "rtl/sq_load_merge.sv",
+      "rtl/sq_load_path.sv",
+      "rtl/mouhoun_sq.sv",
+      "tb/sq_ref_model.sv",
+      "tb/sq_bench.sv",
+      "tb/mouhoun_sq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=bursts +seed=2",
+      "+test=forward +seed=3",
+      "+test=wrap +seed=4",
+      "+test=drain +seed=5",
+      "+test=flush +seed=6",
+      "+test=collide +seed=7",
+      "+test=axi +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_axi +seed=10",
+      "+test=reset_transfer +seed=11",
+      "+test=random +seed=12"
+    ],
+    "instance": "dut.g_segment[0].u_tile"
+  },
+  "flow": {
+    "config": "flow/sq_tile/config.mk",
+    "sdc": [
+      "flow/sq_tile/sq_tile_func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/microarchitecture.rst",
+  "model": "tb/sq_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_searches_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

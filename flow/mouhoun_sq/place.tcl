@@ -1,0 +1,64 @@
+source flow/common/asap7.tcl
+source flow/common/scan.tcl
+
+set tile_views build/sq_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+
+read_db build/mouhoun_sq/4_pdn.odb
+read_kit_liberty SS
+read_liberty $tile_views/sq_tile_SS.lib
+set_kit_rules
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_sdc flow/mouhoun_sq/mouhoun_sq.sdc
+
+# GLOBAL PLACEMENT
+# The spine's cells fill about a tenth of its rows. A moderate target density
+# keeps each module compact beside the ports and tile pins that it serves.
+global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS
+# The tiles take chains 0 to 63 on their own ports, and the top's own flops
+# fill the scan ports above them. The flops are split by x into strips of
+# equal count, each stitched north and back south as in the tiles.
+set first_chain 64
+set chains [expr {[llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}] {scan_in\[*}]] - $first_chain}]
+set max_length 400
+set flops {}
+foreach inst [scan_flops] {
+  lappend flops [list [lindex [flop_centre $inst] 0] $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set length [expr {([llength $flops] + $chains - 1) / $chains}]
+if {$length > $max_length} {
+  utl::error FLW 2 "[llength $flops] scan flops give chains of $length, over the limit of $max_length"
+}
+
+set band [expr {round(2.16 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lmap item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 1}]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat \
+    [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+    [serpentine [lrange $strip $half end] $band 0]]
+  set port [expr {$first_chain + $chain}]
+  connect_chain $order "scan_in\[$port\]" "scan_out\[$port\]"
+  puts "chain $port: [llength $order] flops"
+}
+
+# PORT BUFFERS AND DESIGN REPAIR
+# scan_en is released from its case analysis here, or neither command would
+# buffer the net that reaches every SE pin and clock gate test enable. The
+# report stage reads the constraints afresh and holds it again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db build/mouhoun_sq/5_place.odb

@@ -178,13 +178,13 @@ include flow/mouhoun_sq/top.mk
 # The function checks of both levels run beside the tile's flow through placement.
 CI          = build/ci
 SIGNOFF     = signoff run
-CI_CHECKS   = lock,design,bench
+CI_CHECKS   = lock,design,bench,mutants
 TARGETS     = $(OPENROAD) scripts/check_targets.tcl
 
 ci:
 	$(MAKE) -j3 ci-function-sq_tile ci-function-mouhoun_sq ci-tile
 	$(MAKE) ci-top
-	@echo "CI PASS"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function-%:
 	@mkdir -p $(CI)

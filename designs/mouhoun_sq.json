@@ -61,7 +61,8 @@
       "+test=reset_axi +seed=10",
       "+test=reset_transfer +seed=11",
       "+test=random +seed=12"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/mouhoun_sq/config.mk",

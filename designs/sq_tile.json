@@ -55,7 +55,8 @@
       "+test=reset_transfer +seed=11",
       "+test=random +seed=12"
     ],
-    "instance": "dut.g_segment[0].u_tile"
+    "instance": "dut.g_segment[0].u_tile",
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/sq_tile/config.mk",

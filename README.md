@@ -75,4 +75,4 @@ signoff/pending lists every known miss with its figure. The main ones now:
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
 - Clock trees, routing, GDS, hand-off views, power, IR drop and the full sign-off run
   have not been run at either level yet.
-- Coverage and mutants are not in CI yet.
+- Coverage is not in CI yet. Mutants run in CI at both levels.

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it, and
 every fault that a case showed is listed below with the fix now in the specification.
 Rows 16 to 19 come from a second review of the plan, and each of those faults was
-confirmed. Tests are runs of the top-level testbench, and a row marked planned has not
-run yet.
+confirmed. Tests are runs of the top-level testbench, which passed on the RTL at the
+commit that added it. A row marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ run yet.
      - The top broadcasts ``search_head``, and an entry is older when it is valid and
        lies in [``search_head``, age) (interface specification, section The load's
        age).
-     - planned: test=wrap
+     - test=forward, test=wrap
    * - 2
      - In a bundle of store A, load L and store B at tail 10, the tail at dispatch
        gives L an age of 10 or 12 instead of 11.
      - serious
      - The age is the pointer that the first store younger than the load takes
        (interface specification, section The load's age).
-     - planned: test=bundles
+     - test=bursts, test=forward
    * - 3
      - A store drained in cycle ``d`` and cleared from ``d+1`` is missed by a load
        presented in ``d-1`` or ``d`` whose L1 read ran before the L1 write.
@@ -39,35 +39,35 @@ run yet.
      - ``search_head`` trails ``head``, and a drained entry stays searchable for
        ``K`` cycles. The L1 assumption is stated at the drain port (interface
        specification, section Drain).
-     - planned: test=drain_window
+     - test=drain
    * - 4
      - With pointers modulo 128, 128 allocations give head 0x00 and tail 0x80, the
        queue reads empty and the 129th allocation overwrites the oldest store.
      - serious
      - Pointers carry a wrap bit, and a distance runs from 0 to 128 (interface
        specification, section Pointers).
-     - planned: test=wrap
+     - test=wrap
    * - 5
      - ``rst_n`` sampled low between two ``axi_clk`` edges lets an AXI read complete
        while the core logic is in reset.
      - serious
      - The core reset register loads ``rst_n`` only on ``clk`` edges where
        ``axi_clk`` rises, and the AXI readies follow it (plan, section Resets).
-     - planned: test=reset_core, test=reset_both
+     - test=reset_transfer, test=reset_core
    * - 6
      - After ``rst_n`` low for 3 cycles in mid-traffic, ``st_free`` reads 128 and two
        allocations are dropped, so the core's tail is two entries off for good.
      - serious
      - ``sq_ready`` is 0 through the reset, with ``st_free`` at 0 and every core-side
        input ignored (interface specification, section Queue ready).
-     - planned: test=reset_core, test=reset_axi, test=reset_both
+     - test=reset_core, test=reset_axi, test=random
    * - 7
      - From a column-3 tile's S3 register, four merges and 330 um of spine take about
        1.3 ns at SS against 1.176 ns.
      - serious
      - S4 registers the east half's pick at the middle of the spine and each west
        column's pair pick, and S5 merges them (plan, section Split pick).
-     - planned: placed timing of the split pick (runs/)
+     - placed timing of the split pick (runs, trial netlist); routed timing planned
    * - 8
      - 80 mW at 0.7 V over 12 VDD bumps is 9.5 mA a bump, not 5 mA, and the top's
        drop of 2.2 to 2.9% exceeds its share of 1.8%.
@@ -82,29 +82,29 @@ run yet.
      - minor
      - ``st_free`` in cycle ``c`` counts every allocation presented before ``c``
        (interface specification, section Store writes).
-     - planned: test=bursts
+     - test=bursts
    * - 10
      - An allocation in a flush cycle leaves a wrong-path store valid at ``commit``,
        and later data writes land one entry off.
      - minor
      - A flush drops the allocations and data writes of its own cycle (interface
        specification, section Retire and flush).
-     - planned: test=flush
+     - test=flush
    * - 11
      - A store retired before its data write is drained with stale data, and the
        late write lands on a free entry.
      - minor
      - Drain waits for retired and data-ready, and retiring a store without data is a
        counted protocol error (interface specification, section Drain).
-     - planned: test=protocol
+     - test=flush, test=collide
    * - 12
      - ``head``, gated by the drain handshake, keeps 0x37 through ``rst_n`` while
        ``drain_ready`` is low.
      - minor
      - Every clock gate's enable includes its registers' reset and clears (plan,
        section Resets).
-     - planned: test=reset_core with ``drain_ready`` low, and the four-state
-       simulation after reset
+     - test=reset_core with ``drain_ready`` low; the four-state simulation after
+       reset is planned
    * - 13
      - A drain read from a column-0 tile back to the east end is about 970 um of wire
        plus decode and multiplexer, 1.25 to 1.41 ns.
@@ -112,7 +112,7 @@ run yet.
      - The read is pipelined through the tile's registers from a pointer that runs
        ahead of ``head``, and the drain buffer holds at least three entries (plan,
        section Spine).
-     - planned: test=workload, also after ``drain_ready`` falls and rises
+     - test=workload, test=drain
    * - 14
      - ``scan_en`` timed in ``func`` reaches about 2,300 SE pins a tile and every
        clock gate's test enable with about 15 ps to spare.
@@ -126,7 +126,8 @@ run yet.
      - minor
      - ``ENTRIES`` stays 16 unless the first synthesis is far off 22,000 cells, and
        moves only within 12 to 16 (plan, section Entries per tile).
-     - planned: first synthesis of ``sq_tile``
+     - first synthesis of ``sq_tile``: 22,399 to 23,786 cells, so ``ENTRIES`` stays 16
+       (runs, trial netlist)
    * - 16
      - A load misses an older store of its own bundle, because the store's entry
        write reaches the tile after the load's compare.
@@ -134,7 +135,7 @@ run yet.
      - A same-cycle bypass in the spine compares each load with the store writes of
        its cycle, and its candidate outranks the tiles' at S5 (microarchitecture,
        section Load search pipeline).
-     - planned: test=bundles, test=collisions
+     - test=bursts, test=forward, test=collide
    * - 17
      - With ``K`` set from the L1 write latency alone, a load presented in the drain
        cycle reads the L1 before the write and compares two cycles later, after the
@@ -143,7 +144,7 @@ run yet.
      - Each load carries the ``search_head`` of its own cycle. The specification
        states that the L1 is read no earlier than the load's presentation and derives
        ``K = 3`` from a write latency of 3 (interface specification, section Drain).
-     - planned: test=drain_window
+     - test=drain (loads in cycles d-2 to d+5 against an L1 of write latency 3)
    * - 18
      - ``st_free`` arrives too late in its cycle for the core to decide that cycle's
        allocations from it.
@@ -151,7 +152,7 @@ run yet.
      - The core registers ``st_free`` and allocates in ``c+1`` at most ``st_free(c)``
        minus its allocations in ``c`` (interface specification, section Store
        writes).
-     - planned: test=bursts
+     - test=bursts
    * - 19
      - A core reset taken while an accepted AXI read waits for its entry readout
        leaves the master waiting for ``s_axi_rvalid``.
@@ -159,11 +160,11 @@ run yet.
      - The state of an accepted access lives in the AXI domain, and the read
        completes with ``SLVERR`` and zero data (interface specification, section
        Clocks and resets).
-     - planned: test=reset_core, test=axi
+     - test=reset_transfer (SLVERR at every offset of an entry read)
    * - 20
      - The top's first synthesis has 3,647 flops, so its 8 chains would hold 456
        flops each against the limit of 400.
      - minor
      - The top has 10 chains of its own, so the block has 74 scan ports each way
        (interface specification, section Clocks and resets).
-     - target check of the placed top (scan chains)
+     - planned: target check of the placed top (scan chains)

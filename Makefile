@@ -174,6 +174,11 @@ clean-tile:
 
 include flow/mouhoun_sq/top.mk
 
+# ORDERING MODELS
+# Run outside CI: rumur's verifiers take a few minutes each.
+model:
+	$(MAKE) -C model model
+
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the tile's flow through placement.
 CI          = build/ci

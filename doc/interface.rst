@@ -96,7 +96,9 @@ The load's age
 ``ldN_age`` is the pointer that the first store younger than the load, in program
 order, takes. In a bundle that mixes stores and loads this is the tail plus the
 stores of the same bundle that are older than the load. A load's age must lie in
-[``search_head``, ``tail``] after the allocations of its own cycle.
+[``commit``, ``tail``] after the allocations of its own cycle. In a flush cycle the
+bound is the tail before the flush, because such a load is answered from the queue
+as it stood before the flush.
 
 The stores older than the load are the valid entries in [``search_head``, age).
 
@@ -217,7 +219,8 @@ on. This rests on two assumptions about the L1, which the integrator must hold:
 * the L1 makes a store written by a drain handshake in cycle ``d`` visible to its
   reads in cycle ``d+3`` and later (a write latency of at most 3), and
 * the core reads the L1 for a load no earlier than the cycle in which it presents the
-  load here.
+  load here, and
+* no store younger than a load is retired before that load's L1 read.
 
 A load presented in cycle ``c`` that reads the L1 in cycle ``c + R``, with ``R`` at
 least 0, misses the store in the L1 only while ``c + R < d + 3``, that is for
@@ -341,7 +344,10 @@ entry that already has data
 Data write to a retired entry without data   Accepted; the drain waits for it
 Allocation by ``st0`` and a data write by    The data write lands on the new entry
 ``st1`` to its index
-Two data writes to one entry in one cycle    ``st1``'s data is kept
+Two data writes to one entry in one cycle    ``st1``'s data is kept, except on a
+                                             retired entry without data, where
+                                             ``st0``'s write makes it data-ready
+                                             and ``st1``'s is a protocol error
 Forwarding disable changed with loads in     Each load uses the value during the cycle
 flight                                       it was presented
 Entry readout against drain                  Either order; the readout returns the entry

@@ -12,4 +12,5 @@ trial-1     sq_tile     placement    -368      -394,700  --        --        -- 
 trial-2     sq_tile     placement    +104      0         +26.5     --        --     3,354        trial_netlist
 trial-3     mouhoun_sq  placement    +56.5     0         +29.7     --        --     3,426        trial_netlist
 trial-3     mouhoun_sq  global rt.   -85.5     -940      --        0         --     3,426        trial_netlist
+trial-4     mouhoun_sq  placement    -5.0      -8.5      +29.7     --        --     3,474        trial_netlist
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

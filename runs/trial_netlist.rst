@@ -81,6 +81,29 @@ The paths that fail after global route all lie in ``u_store_control``, from the 
 ports (0.47 ns budget) to the pointer registers, the worst through a port buffer with a
 fanout of 35. The placement stage has no ``repair_timing`` yet, which is the next fix.
 
+Trial-4 placed the top again at commit 8861fba, with the ten chains of its own and
+the same placeholder tile view. The chains hold 362 to 365 flops, and the target check
+passes on the placed database (die, tile orientations, 6.05 um channels with no cells,
+pin sides, M7 as the top routing layer, chains)::
+
+  S3->S4 east   g_segment[6].u_tile -> u_pick_east      arrival 766 ps  slack +332 ps
+  S4->S5 east   u_pick_east -> result_data              arrival 879 ps  slack +227 ps
+  S4->S5 west0  u_pick_west0 -> result_data             arrival 840 ps  slack +272 ps
+  worst         u_reset/core_rst_n -> s_axi_wready      WNS -5.0 ps, TNS -8.5 ps
+
+==================================  =========================================
+Figure                              trial-4
+==================================  =========================================
+placed top cells, no taps           25,167
+SLVT share                          21.2%
+spine utilization                   14.2%
+placed WNS, TNS at SS               -5.0 ps, -8.5 ps (within 5% of the period)
+top scan chains                     10, 362 to 365 flops
+==================================  =========================================
+
+The worst path now runs from the core reset register, on ``axi_clk``, to the AXI ready
+outputs at the north edge. Global route was not repeated for this netlist.
+
 Not run: clock trees, routing, timing with the routed tile's views, power and IR drop.
 
 .. image:: mouhoun_sq_placed.png

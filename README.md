@@ -17,16 +17,16 @@ placed at both levels, and the tile's clock tree and routing are in progress.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns, setup uncertainty 35 ps, hold 8 ps | tile placed WNS +104 ps at SS (ideal clock); top placed WNS +56 ps with a placeholder tile view | runs/trial_netlist.rst |
+| core clock | 1.176 ns, setup uncertainty 35 ps, hold 8 ps | tile placed WNS +104 ps at SS (ideal clock); top placed WNS -5.0 ps with a placeholder tile view | runs/trial_netlist.rst |
 | searches per cycle | 3 | 3.000 (bench, RTL) | bench test=workload |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained (bench, RTL); bursts of 2 in test=bursts | bench test=workload |
 | load latency | at most 5 cycles | 5 (bench, RTL) | bench test=workload |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | top size | 14,000 cells of its own planned | 21,460 cells after synthesis, 3,647 flops | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| channels | at most 12 um | 6.3 um across, 3.2 um up | runs/trial_netlist.rst |
-| SLVT share | at most 35% per level | tile 19.1% at floorplan | runs/trial_netlist.rst |
-| scan chains | at most 400 flops | tile 8 chains, longest 336 | runs/trial_netlist.rst |
+| channels | at most 12 um | tile outline leaves 6.3 um across, 3.2 um up; top 6.05 um between tiles | runs/trial_netlist.rst |
+| SLVT share | at most 35% per level | tile 19.1% at floorplan, top 21.2% placed | runs/trial_netlist.rst |
+| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365 | runs/trial_netlist.rst |
 | static IR drop | 3% at 1.25 times peak power | not yet measured | |
 | sign-off | SIGNOFF PASS at both levels | not yet run | |
 

@@ -1,0 +1,123 @@
+# ANALYSIS CORNERS
+# Repair and reports load the slow and fast corners into one session, so that
+# setup and hold are mended together. Each timing view is written with its own
+# corner alone.
+proc read_kit_corners {corners} {
+  global platform flavours
+  suppress_message STA 1212
+
+  # Files are named by release, as sign-off reads them. The fast SIMPLE RVT
+  # file is a link to a later release, which a glob would read twice, and that
+  # release splits some XOR and half-adder arcs by condition (STA-1111).
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $flavours {
+      foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                               SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty -corner $corner \
+          $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release
+      }
+    }
+  }
+}
+
+# SLACK BY CORNER
+proc report_corner_slack {corners} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+proc corner_worst_slack {corners side} {
+  set worst ""
+  foreach corner $corners {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# CLOCK TREE FIGURES
+# Latency and skew over the registers at each corner, and the registers on
+# port paths held to the mean arrival as sign-off holds them: within 5% of the
+# period or 30 ps, whichever is more. Clock slew is held to 60 ps at the
+# typical corner only. Run with scan_en held at 0, so that its
+# fanout does not make every register a port register.
+proc report_clock_tree {clock corners} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    puts "$clock: no propagated tree"
+    return
+  }
+
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [get_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [get_name [$pin instance]] 1
+  }
+
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  set bar [expr {max(0.05 * $period, 30.0)}]
+  foreach corner $corners {
+    set mean [sta::time_sta_ui [dict get $means $corner]]
+    set latencies {}
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set counted 0
+    dict for {pin times} $pins {
+      set latency [sta::time_sta_ui [dict get $times $corner]]
+      lappend latencies $latency
+      if {![dict exists $port_registers [get_name [$pin instance]]]} continue
+      incr counted
+      set off [expr {abs($latency - $mean)}]
+      if {$off > $bar} {
+        incr over
+      }
+      if {$off > $worst} {
+        set worst $off
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set scene [sta::find_scene $corner]
+    set slew 0.0
+    set slow_pins 0
+    dict for {pin times} $pins {
+      set vertex [lindex [$pin vertices] 0]
+      set pin_slew 0.0
+      foreach edge {rise fall} {
+        set pin_slew [expr {max($pin_slew, [$vertex slew_scenes_string $edge $scene max 0 1])}]
+      }
+      set slew [expr {max($slew, $pin_slew)}]
+      if {$pin_slew > 60.0} {
+        incr slow_pins
+      }
+    }
+
+    set early [tcl::mathfunc::min {*}$latencies]
+    set late [tcl::mathfunc::max {*}$latencies]
+    puts [format "%s %s: %d registers, latency mean %.1f min %.1f max %.1f, skew %.1f" \
+      $corner $clock [llength $latencies] $mean $early $late [expr {$late - $early}]]
+    puts [format "%s %s: clock slew at registers %.1f, %d pins over 60" $corner $clock $slew $slow_pins]
+    puts [format "%s %s: %d port registers, worst %.1f from the mean (limit %.1f) at %s, %d over" \
+      $corner $clock $counted $worst $bar $worst_pin $over]
+  }
+}

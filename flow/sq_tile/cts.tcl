@@ -1,0 +1,44 @@
+source flow/common/asap7.tcl
+source flow/sq_tile/analysis.tcl
+
+read_db build/sq_tile/6_1_tree.odb
+set corners {SS TT FF}
+read_kit_corners $corners
+set_kit_rules
+set_wire_rc -clock -layer M5
+
+# PORT BUDGETS ON THE TREE
+# The budgets count from the mean arrival at the registers, so the SDC is read
+# once the tree exists.
+set flow_scan_en_free 1
+set ::clock_tree_built 1
+read_sdc flow/sq_tile/sq_tile_func.sdc
+estimate_parasitics -placement
+puts "before repair"
+report_corner_slack $corners
+
+# TIMING REPAIR
+# Hold gets a margin for the few picoseconds that flat timing of the top reads
+# worse inside the tile than the tile alone.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db build/sq_tile/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+puts "after repair"
+report_corner_slack $corners
+set_case_analysis 0 [get_ports scan_en]
+report_clock_tree clk $corners
+file mkdir build/sq_tile/reports
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > build/sq_tile/reports/6_cts.setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > build/sq_tile/reports/6_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

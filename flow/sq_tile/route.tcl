@@ -1,0 +1,51 @@
+source flow/common/asap7.tcl
+source flow/sq_tile/analysis.tcl
+
+read_db build/sq_tile/7_grt.odb
+set corners {SS TT FF}
+read_kit_corners $corners
+set_kit_rules
+set_wire_rc -clock -layer M5
+
+set flow_scan_en_free 1
+set ::clock_tree_built 1
+read_sdc flow/sq_tile/sq_tile_func.sdc
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# ENTRY CHECK
+# Detailed routing takes most of the run, so it starts only from a global
+# route whose slack is nearly met.
+estimate_parasitics -global_routing
+report_corner_slack $corners
+set setup [corner_worst_slack $corners max]
+set hold [corner_worst_slack $corners min]
+if {$setup < -20.0 || $hold < -5.0} {
+  error [format "global route misses timing (setup %.1f ps, hold %.1f ps): mend it there" $setup $hold]
+}
+
+# DETAILED ROUTE
+file mkdir build/sq_tile/reports
+detailed_route \
+  -output_drc build/sq_tile/reports/7_route.drc.rpt \
+  -output_maze build/sq_tile/reports/7_route.maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so the check finds nothing and
+# no diode is placed. It runs to show that.
+check_antennas -report_file build/sq_tile/reports/7_route.antenna.rpt
+
+write_db build/sq_tile/7_1_droute.odb
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires on M1. Each gap takes the fill of its neighbours' flavour,
+# so all three are listed.
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+write_db build/sq_tile/7_route.odb
+report_design_area

@@ -11,7 +11,7 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The picture is the placed segment tile (103.7 x 51.8 um) from the trial run recorded in
 runs/trial_netlist.rst. The design is **not signed off**: it has been synthesized and
-placed at both levels, and the tile's clock tree and routing are in progress.
+placed at both levels, and the tile's clock tree and global route are done.
 
 ## Targets and results
 
@@ -73,6 +73,13 @@ signoff/pending lists every known miss with its figure. The main ones now:
 
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
-- Clock trees, routing, GDS, hand-off views, power, IR drop and the full sign-off run
-  have not been run at either level yet.
+- The tile's clock tree and global route meet timing at SS, TT and FF, and detailed
+  routing reached zero violations, but the stages after it (fill, GDS, views) have not
+  completed. The top has not been taken past placement, and power, IR drop and the
+  full sign-off run have not been run at either level.
+- The top was placed with a placeholder view of the placed tile, not the routed
+  tile's views.
+- The counterexamples of the ordering models are written out in
+  doc/ordering_model.rst but are not yet directed runs of the testbench, and a few
+  mutant survivors in the tile's pick and window logic still want sharper tests.
 - Coverage is not in CI yet. Mutants run in CI at both levels.

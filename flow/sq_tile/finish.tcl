@@ -38,7 +38,6 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
 report_design_area
-grt::report_layer_wire_lengths
 
 # CELLS BY FLAVOUR
 set counts [dict create]

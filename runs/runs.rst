@@ -13,4 +13,6 @@ trial-2     sq_tile     placement    +104      0         +26.5     --        -- 
 trial-3     mouhoun_sq  placement    +56.5     0         +29.7     --        --     3,426        trial_netlist
 trial-3     mouhoun_sq  global rt.   -85.5     -940      --        0         --     3,426        trial_netlist
 trial-4     mouhoun_sq  placement    -5.0      -8.5      +29.7     --        --     3,474        trial_netlist
+route-1     sq_tile     global rt.   +59.5     0         +9.3 FF   0         --     --           tile_route
+route-1     sq_tile     det. route   -36.5     -450.6    +4.1 FF   --        0      3,338        tile_route
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

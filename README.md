@@ -17,7 +17,7 @@ placed at both levels, and the tile's clock tree and global route are done.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns, setup uncertainty 35 ps, hold 8 ps | tile placed WNS +104 ps at SS (ideal clock); top placed WNS -5.0 ps with a placeholder tile view | runs/trial_netlist.rst |
+| core clock | 1.176 ns, setup uncertainty 35 ps, hold 8 ps | tile routed WNS -36.5 ps at SS, hold +4.1 ps at FF (flow, extracted); top placed WNS -5.0 ps with a placeholder tile view | runs/tile_route.rst, runs/trial_netlist.rst |
 | searches per cycle | 3 | 3.000 (bench, RTL) | bench test=workload |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained (bench, RTL); bursts of 2 in test=bursts | bench test=workload |
 | load latency | at most 5 cycles | 5 (bench, RTL) | bench test=workload |
@@ -73,9 +73,8 @@ signoff/pending lists every known miss with its figure. The main ones now:
 
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
-- The tile's clock tree and global route meet timing at SS, TT and FF, and detailed
-  routing reached zero violations, but the stages after it (fill, GDS, views) have not
-  completed. The top has not been taken past placement, and power, IR drop and the
+- The tile routes with zero router violations and misses setup at SS by 36.5 ps
+  after extraction. Its GDS and hand-off views have not been written yet. The top has not been taken past placement, and power, IR drop and the
   full sign-off run have not been run at either level.
 - The top was placed with a placeholder view of the placed tile, not the routed
   tile's views.

@@ -3,12 +3,15 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS   ?= 4
+# Checks run at THREADS each; the physical flow at FLOW_THREADS, pinned so
+# that its runs repeat exactly.
+THREADS      ?= 4
+FLOW_THREADS ?= 8
 
 # save_image renders without a display.
 export QT_QPA_PLATFORM = offscreen
 
-OPENROAD   = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD   = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 STAGE_HASH = flow/common/stage_hash.sh
 KIT_TCL    = flow/common/asap7.tcl flow/common/scan.tcl
 
@@ -26,7 +29,7 @@ TILE_RTL    = rtl/sq_pkg.sv rtl/sq_clock_gate.sv $(sort $(wildcard rtl/sq_tile*.
 TILE_ORFS   = $(MAKE) -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
               WORK_HOME=$(TILE)/orfs \
-              NUM_CORES=$(THREADS) \
+              NUM_CORES=$(FLOW_THREADS) \
               DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TILE_RESULT = $(TILE)/orfs/results/asap7/sq_tile/base
 TILE_REPORT = $(TILE)/orfs/reports/asap7/sq_tile/base
@@ -76,49 +79,64 @@ $(TILE)/hash/place: FORCE $(TILE)/4_pdn.odb
 $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 	$(OPENROAD) $(TILE_FLOW)/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
 
-# clock tree and timing repair at the slow, typical and fast corners
-.PHONY: tile-cts tile-route tile-final tile-views
-tile-cts: $(TILE)/6_cts.odb
-TILE_STAGE_TCL = $(TILE_FLOW)/analysis.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
+# CLOCK TREE TO FINAL DATABASE
+# Both levels run the same stages, each with its own settings file. $(1) is
+# the level's build folder, $(2) the command that runs a stage and $(3) the
+# files that every stage reads.
+define PHYSICAL_STAGES
+$(1)/hash/cts: FORCE $(1)/5_place.odb
+	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3)
 
-$(TILE)/hash/cts: FORCE $(TILE)/5_place.odb
-	@$(STAGE_HASH) $@ $(TILE)/5_place.odb $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/cts.tcl $(TILE_STAGE_TCL)
+$(1)/6_cts.odb: $(1)/hash/cts | $(1)/logs
+	$(2) flow/common/clock_tree.tcl 2>&1 | tee $(1)/logs/6_1_tree.log
+	$(2) flow/common/cts.tcl 2>&1 | tee $(1)/logs/6_cts.log
 
-$(TILE)/6_cts.odb: $(TILE)/hash/cts | $(TILE)/logs
-	$(OPENROAD) $(TILE_FLOW)/clock_tree.tcl 2>&1 | tee $(TILE)/logs/6_1_tree.log
-	$(OPENROAD) $(TILE_FLOW)/cts.tcl 2>&1 | tee $(TILE)/logs/6_cts.log
+$(1)/hash/grt: FORCE $(1)/6_cts.odb
+	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl $(3)
 
-# global route and repair on its parasitics
-$(TILE)/hash/grt: FORCE $(TILE)/6_cts.odb
-	@$(STAGE_HASH) $@ $(TILE)/6_cts.odb $(TILE_FLOW)/grt.tcl $(TILE_STAGE_TCL)
+$(1)/7_grt.odb: $(1)/hash/grt | $(1)/logs
+	$(2) flow/common/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
 
-$(TILE)/7_grt.odb: $(TILE)/hash/grt | $(TILE)/logs
-	$(OPENROAD) $(TILE_FLOW)/grt.tcl 2>&1 | tee $(TILE)/logs/7_grt.log
+$(1)/hash/route: FORCE $(1)/7_grt.odb
+	@$$(STAGE_HASH) $$@ $(1)/7_grt.odb flow/common/route.tcl $(3)
 
-# detailed route, fill and supply connections
+$(1)/7_route.odb: $(1)/hash/route | $(1)/logs
+	$(2) flow/common/route.tcl 2>&1 | tee $(1)/logs/7_route.log
+
+$(1)/7_route.spef: $(1)/7_route.odb flow/common/extract.tcl flow/common/analysis.tcl
+	ODB=$(1)/7_route.odb SPEF=$$@ $(2) flow/common/extract.tcl 2>&1 | tee $(1)/logs/7_extract.log
+
+$(1)/hash/eco: FORCE $(1)/7_route.odb
+	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl $(3)
+
+$(1)/8_eco.odb: $(1)/hash/eco $(1)/7_route.spef | $(1)/logs
+	$(2) flow/common/eco.tcl 2>&1 | tee $(1)/logs/8_eco.log
+
+$(1)/hash/final: FORCE $(1)/8_eco.odb
+	@$$(STAGE_HASH) $$@ $(1)/8_eco.odb flow/common/finish.tcl $(3)
+
+$(1)/final.odb: $(1)/hash/final | $(1)/logs
+	$(2) flow/common/finish.tcl 2>&1 | tee $(1)/logs/8_final.log
+endef
+
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+tile-cts:   $(TILE)/6_cts.odb
 tile-route: $(TILE)/7_route.odb
+tile-eco:   $(TILE)/8_eco.odb
+tile-final: $(TILE)/final.gds
 
-$(TILE)/hash/route: FORCE $(TILE)/7_grt.odb
-	@$(STAGE_HASH) $@ $(TILE)/7_grt.odb $(TILE_FLOW)/route.tcl $(TILE_STAGE_TCL)
+TILE_STAGE     = LEVEL=sq_tile $(OPENROAD)
+TILE_STAGE_TCL = flow/common/analysis.tcl $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
+$(eval $(call PHYSICAL_STAGES,$(TILE),$(TILE_STAGE),$(TILE_STAGE_TCL)))
 
-$(TILE)/7_route.odb: $(TILE)/hash/route | $(TILE)/logs
-	$(OPENROAD) $(TILE_FLOW)/route.tcl 2>&1 | tee $(TILE)/logs/7_route.log
-
-# final database, parasitics and GDS
+# GDS
 # The GDS keeps the cells as instances of the kit's layouts. KLayout reads the
 # LEF files from paths relative to the DEF, so the technology file is made
 # beside it.
-tile-final: $(TILE)/final.gds
 KIT_HOME  = $(FLOW_HOME)/platforms/asap7
 TILE_GDS  = $(foreach flavour,L R SL,$(KIT_HOME)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 TILE_LEF  = $(KIT_HOME)/lef/asap7_tech_1x_201209.lef \
             $(foreach flavour,L R SL,$(KIT_HOME)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-
-$(TILE)/hash/final: FORCE $(TILE)/7_route.odb
-	@$(STAGE_HASH) $@ $(TILE)/7_route.odb $(TILE_FLOW)/finish.tcl $(TILE_STAGE_TCL)
-
-$(TILE)/final.odb: $(TILE)/hash/final | $(TILE)/logs
-	$(OPENROAD) $(TILE_FLOW)/finish.tcl 2>&1 | tee $(TILE)/logs/8_final.log
 
 $(TILE)/final.gds: $(TILE)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -138,14 +156,14 @@ tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sq_tile_$(corner).lib
 
 .PRECIOUS: $(TILE)/hash/views_%
 $(TILE)/hash/views_%: FORCE $(TILE)/final.odb
-	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef $(TILE_FLOW)/views.tcl $(TILE_STAGE_TCL) "CORNER=$*"
+	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef flow/common/views.tcl $(TILE_STAGE_TCL) "CORNER=$*"
 
 $(TILE_VIEWS)/sq_tile_views.sdc: $(TILE_FLOW)/sq_tile_func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(TILE_VIEWS)/sq_tile_%.lib: $(TILE)/hash/views_% $(TILE_VIEWS)/sq_tile_views.sdc
-	CORNER=$* $(OPENROAD) $(TILE_FLOW)/views.tcl 2>&1 | tee $(TILE)/logs/9_views_$*.log
+	CORNER=$* $(TILE_STAGE) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/9_views_$*.log
 
 $(TILE)/hash/abstract: FORCE $(TILE)/final.odb
 	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE_FLOW)/abstract.tcl $(KIT_TCL)
@@ -173,6 +191,52 @@ clean-tile:
 	rm -rf $(TILE)
 
 include flow/mouhoun_sq/top.mk
+include scripts/checks.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the command at each level and the
+# project's own checks. Each check runs even when one before it failed, and
+# the target fails at the end if any did.
+SIGNOFF_CHECKS = signoff-sq_tile signoff-mouhoun_sq \
+                 targets-sq_tile targets-mouhoun_sq \
+                 check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir
+
+.PHONY: signoff signoff-layout handoff targets-sq_tile targets-mouhoun_sq
+signoff:
+	$(MAKE) signoff-layout
+	@mkdir -p build/logs
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check 2>&1 | tee build/logs/$$check.log || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-layout:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final top-views
+
+signoff-%:
+	$(SIGNOFF) signoff/$*.toml -j $(THREADS) --record
+
+targets-sq_tile:
+	LEVEL=sq_tile STAGE=floorplan ODB=$(TILE)/4_pdn.odb $(TARGETS)
+	LEVEL=sq_tile ODB=$(TILE)/final.odb $(TARGETS)
+
+targets-mouhoun_sq:
+	LEVEL=mouhoun_sq STAGE=floorplan ODB=$(TOP)/4_pdn.odb $(TARGETS)
+	LEVEL=mouhoun_sq ODB=$(TOP)/final.odb $(TARGETS)
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views at each corner, netlist, parasitics and
+# constraints of both levels, gathered in one folder a level.
+HANDOFF = build/handoff
+handoff: tile-views top-views $(TILE)/final.gds $(TOP)/final.gds
+	@mkdir -p $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq
+	cp $(TILE_VIEWS)/sq_tile.* $(TILE_VIEWS)/sq_tile_*.lib $(TILE_FLOW)/sq_tile_*.sdc $(HANDOFF)/sq_tile/
+	cp $(TILE)/final.gds $(HANDOFF)/sq_tile/sq_tile.gds
+	cp $(TOP_VIEWS)/mouhoun_sq.* $(TOP_VIEWS)/mouhoun_sq_*.lib $(TOP_SDC) $(HANDOFF)/mouhoun_sq/
+	cp $(TOP)/final.gds $(HANDOFF)/mouhoun_sq/mouhoun_sq.gds
 
 # ORDERING MODELS
 # Run outside CI: rumur's verifiers take a few minutes each.
@@ -183,7 +247,7 @@ model:
 # The function checks of both levels run beside the tile's flow through placement.
 CI          = build/ci
 SIGNOFF     = signoff run
-CI_CHECKS   = lock,design,bench,mutants
+CI_CHECKS   = lock,design,bench,coverage,mutants
 TARGETS     = $(OPENROAD) scripts/check_targets.tcl
 
 ci:

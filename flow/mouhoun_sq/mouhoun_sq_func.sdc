@@ -22,9 +22,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN ENABLE
-# scan_en is low whenever the core clock runs at speed. Holding it takes the
-# scan muxes and the clock gates' test enables out of the functional paths.
-set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
+  # Flow only: scan_en stays free, so that repair sees the chains' hold paths.
+  # It only changes in shift, which times it at 10 ns, so its setup gets 8
+  # core cycles.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+} else {
+  # scan_en is low whenever the core clock runs at speed. Holding it takes the
+  # scan muxes and the clock gates' test enables out of the functional paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,7 +11,7 @@ TOP_TILE_LIB   = $(TOP_TILE_VIEWS)/sq_tile_SS.lib
 TOP_ORFS       = $(MAKE) -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
                  WORK_HOME=$(TOP)/orfs \
-                 NUM_CORES=$(THREADS) \
+                 NUM_CORES=$(FLOW_THREADS) \
                  DONT_USE_CELLS="$(DONT_USE_CELLS)"
 TOP_RESULT     = $(TOP)/orfs/results/asap7/mouhoun_sq/base
 TOP_REPORT     = $(TOP)/orfs/reports/asap7/mouhoun_sq/base
@@ -74,3 +74,57 @@ $(TOP)/reports/5_place.summary.rpt: $(TOP)/hash/report
 
 clean-top:
 	rm -rf $(TOP)
+
+# CLOCK TREE, ROUTING AND FINISH
+# The stages are the tile's, run with the top's settings.
+.PHONY: top-cts top-route top-eco top-final
+top-cts:   $(TOP)/6_cts.odb
+top-route: $(TOP)/7_route.odb
+top-eco:   $(TOP)/8_eco.odb
+top-final: $(TOP)/final.gds
+
+TOP_STAGE      = LEVEL=mouhoun_sq TILE_VIEWS=$(TOP_TILE_VIEWS) $(OPENROAD)
+TOP_STAGE_TCL  = flow/common/analysis.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC) $(KIT_TCL) \
+                 $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/sq_tile_$(corner).lib)
+$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL)))
+
+$(TOP)/logs:
+	mkdir -p $@
+
+# The tiles' layout is merged from their own GDS.
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_HOME)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TILE_LEF) $(TOP_TILE_LEF) --reference-dir $(TOP)
+	klayout -zz -rd design_name=mouhoun_sq -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(TILE_GDS) $(TILE)/final.gds" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/8_gds.log
+
+# HAND-OFF VIEWS
+TOP_VIEWS = $(TOP)/views
+.PHONY: top-views
+top-views: $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/mouhoun_sq_$(corner).lib) \
+           $(addprefix $(TOP_VIEWS)/,mouhoun_sq.lef mouhoun_sq.v mouhoun_sq.spef)
+
+.PRECIOUS: $(TOP)/hash/views_%
+$(TOP)/hash/views_%: FORCE $(TOP)/final.odb
+	@$(STAGE_HASH) $@ $(TOP)/final.odb $(TOP)/final.spef flow/common/views.tcl $(TOP_STAGE_TCL) "CORNER=$*"
+
+$(TOP_VIEWS)/mouhoun_sq_views.sdc: $(TOP_FLOW)/mouhoun_sq_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/mouhoun_sq_%.lib: $(TOP)/hash/views_% $(TOP_VIEWS)/mouhoun_sq_views.sdc
+	CORNER=$* $(TOP_STAGE) flow/common/views.tcl 2>&1 | tee $(TOP)/logs/9_views_$*.log
+
+$(TOP_VIEWS)/mouhoun_sq.lef: $(TOP)/final.odb $(TOP_FLOW)/abstract.tcl
+	$(OPENROAD) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP)/logs/9_abstract.log
+
+$(TOP_VIEWS)/mouhoun_sq.v: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.v $@
+
+$(TOP_VIEWS)/mouhoun_sq.spef: $(TOP)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/final.spef $@

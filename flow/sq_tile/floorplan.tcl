@@ -55,6 +55,7 @@ if {$core_width > $largest_core_width || $core_height > $largest_core_height} {
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set m5_offset [m5_offset $core_width]
 puts [format "cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

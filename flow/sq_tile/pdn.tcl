@@ -11,6 +11,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m5_offset [m5_offset [expr {double([[$block getCoreArea] dx]) / $dbu}]]
 
 # M6 BANDS FOR THE TOP
 # The height is cut into three periods, and the middle third of each is left

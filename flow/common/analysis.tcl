@@ -22,6 +22,36 @@ proc read_kit_corners {corners} {
   }
 }
 
+# WIRE CAPACITANCE AT GLOBAL ROUTE
+# Routed and extracted, the tile's signal wires carry about a fifth more
+# capacitance than the platform's layer values give at global route (1.16 in
+# sum over a tenth of the nets, 1.19 over those above 5 fF), and the worst
+# path lost 95 ps between the two. Repair and checks at global route scale the
+# layer capacitance by that much. Call it before the SDC sets its units.
+proc scale_layer_capacitance {layers factor corner} {
+  set scene [sta::find_scene $corner]
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set_layer_rc -layer $name \
+      -resistance [expr {[est::layer_resistance $layer $scene] * 1e-9}] \
+      -capacitance [expr {[est::layer_capacitance $layer $scene] * 1e9 * $factor}]
+  }
+}
+
+# EXTRACTION
+# The technology LEF gives no via resistance. The values are the platform's,
+# as sign-off sets them before it extracts.
+proc extract_to {spef} {
+  global platform
+  set tech [ord::get_db_tech]
+  foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
+    [$tech findLayer $via] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 # SLACK BY CORNER
 proc report_corner_slack {corners} {
   foreach corner $corners {

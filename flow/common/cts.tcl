@@ -1,9 +1,10 @@
 source flow/common/asap7.tcl
-source flow/sq_tile/analysis.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
 
-read_db build/sq_tile/6_1_tree.odb
+read_db $build/6_1_tree.odb
 set corners {SS TT FF}
-read_kit_corners $corners
+read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
 
@@ -12,7 +13,7 @@ set_wire_rc -clock -layer M5
 # once the tree exists.
 set flow_scan_en_free 1
 set ::clock_tree_built 1
-read_sdc flow/sq_tile/sq_tile_func.sdc
+read_sdc $flow_sdc
 estimate_parasitics -placement
 puts "before repair"
 report_corner_slack $corners
@@ -28,7 +29,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db build/sq_tile/6_cts.odb
+write_db $build/6_cts.odb
 
 # REPORTS
 estimate_parasitics -placement
@@ -36,9 +37,9 @@ puts "after repair"
 report_corner_slack $corners
 set_case_analysis 0 [get_ports scan_en]
 report_clock_tree clk $corners
-file mkdir build/sq_tile/reports
+file mkdir $build/reports
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > build/sq_tile/reports/6_cts.setup.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > build/sq_tile/reports/6_cts.hold.rpt
+  > $build/reports/6_cts.setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build/reports/6_cts.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -1,16 +1,18 @@
 source flow/common/asap7.tcl
-source flow/sq_tile/analysis.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
 
-read_db build/sq_tile/7_grt.odb
+read_db $build/7_grt.odb
 set corners {SS TT FF}
-read_kit_corners $corners
+read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
+scale_layer_capacitance $scaled_layers 1.2 SS
 
 set flow_scan_en_free 1
 set ::clock_tree_built 1
-read_sdc flow/sq_tile/sq_tile_func.sdc
-set_routing_layers -signal M2-M6 -clock M4-M6
+read_sdc $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ENTRY CHECK
 # Detailed routing takes most of the run, so it starts only from a global
@@ -24,19 +26,19 @@ if {$setup < -20.0 || $hold < -5.0} {
 }
 
 # DETAILED ROUTE
-file mkdir build/sq_tile/reports
+file mkdir $build/reports
 detailed_route \
-  -output_drc build/sq_tile/reports/7_route.drc.rpt \
-  -output_maze build/sq_tile/reports/7_route.maze.log \
+  -output_drc $build/reports/7_route.drc.rpt \
+  -output_maze $build/reports/7_route.maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so the check finds nothing and
 # no diode is placed. It runs to show that.
-check_antennas -report_file build/sq_tile/reports/7_route.antenna.rpt
+check_antennas -report_file $build/reports/7_route.antenna.rpt
 
-write_db build/sq_tile/7_1_droute.odb
+write_db $build/7_1_droute.odb
 
 # FILL
 # Plain fillers only, since decap cells placed after routing can break the
@@ -47,5 +49,5 @@ filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 check_placement -verbose
 global_connect
 
-write_db build/sq_tile/7_route.odb
+write_db $build/7_route.odb
 report_design_area

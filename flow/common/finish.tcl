@@ -1,36 +1,29 @@
 source flow/common/asap7.tcl
-source flow/sq_tile/analysis.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
 
-read_db build/sq_tile/7_route.odb
+read_db $build/8_eco.odb
 set corners {SS TT FF}
-read_kit_corners $corners
+read_corners $corners
 set_kit_rules
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
-write_db build/sq_tile/final.odb
-write_def build/sq_tile/final.def
-write_verilog build/sq_tile/final.v
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
 
 # EXTRACTION
-# The technology LEF gives no via resistance. The values are the platform's,
-# as sign-off sets them before it extracts.
-set tech [ord::get_db_tech]
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-  [$tech findLayer $via] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/sq_tile/final.spef
+extract_to $build/final.spef
 
 # REPORTS
 # Timed as sign-off times func, with scan_en held at 0.
-read_spef build/sq_tile/final.spef
+read_spef $build/final.spef
 set ::clock_tree_built 1
-read_sdc flow/sq_tile/sq_tile_func.sdc
+read_sdc $flow_sdc
 report_corner_slack $corners
 report_clock_tree clk $corners
-set report build/sq_tile/reports/final
+set report $build/reports/final
 foreach corner $corners {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $report.setup_$corner.rpt
@@ -53,5 +46,5 @@ foreach flavour [dict keys $counts] {
 }
 
 # PICTURE
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  build/sq_tile/final.png
+save_image -width [expr {$picture_width / 2}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/final.png

@@ -1,57 +1,60 @@
 source flow/common/asap7.tcl
-source flow/sq_tile/analysis.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
 
-read_db build/sq_tile/6_cts.odb
+read_db $build/6_cts.odb
 set corners {SS TT FF}
-read_kit_corners $corners
+read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
+scale_layer_capacitance $scaled_layers 1.2 SS
 
 set flow_scan_en_free 1
 set ::clock_tree_built 1
-read_sdc flow/sq_tile/sq_tile_func.sdc
+read_sdc $flow_sdc
 
-# ROUTING LAYERS
-# M1 holds the cell pins and rails, so signals start on M2. The M6 bands are
-# routing obstructions from the power grid stage, and M7 and above belong to
-# the top.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 # GLOBAL ROUTE
 # On overflow the database and the congestion map are kept for a look, and
 # the stage fails.
-file mkdir build/sq_tile/reports
-set congestion build/sq_tile/reports/7_grt.congestion.rpt
+file mkdir $build/reports
+set congestion $build/reports/7_grt.congestion.rpt
+set picture [list save_image -width $picture_width -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {{Heat Maps/Routing Congestion} true} \
+  $build/7_grt_congestion.png]
 pin_access
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
-  write_db build/sq_tile/7_grt_failed.odb
-  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Routing Congestion} true} build/sq_tile/7_grt_congestion.png
+  write_db $build/7_grt_failed.odb
+  {*}$picture
   error "global route overflows: $message"
 }
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Routing Congestion} true} build/sq_tile/7_grt_congestion.png
+{*}$picture
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 puts "global route, before repair"
 report_corner_slack $corners
 
-repair_design
+# Extraction read slews up to 390 ps on nets that repair had left just under
+# the 320 ps limit, so repair keeps a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# The setup margin covers the part of the loss from global route to extraction
+# that the capacitance scale leaves.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
-write_db build/sq_tile/7_grt.odb
+write_db $build/7_grt.odb
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -60,7 +63,7 @@ report_corner_slack $corners
 set_case_analysis 0 [get_ports scan_en]
 report_clock_tree clk $corners
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > build/sq_tile/reports/7_grt.setup.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > build/sq_tile/reports/7_grt.hold.rpt
+  > $build/reports/7_grt.setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build/reports/7_grt.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

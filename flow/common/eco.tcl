@@ -1,0 +1,81 @@
+source flow/common/asap7.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+read_db $build/7_route.odb
+set corners {SS TT FF}
+read_corners $corners
+set_kit_rules
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set flow_scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+foreach corner $corners {
+  read_spef -corner $corner $build/7_route.spef
+}
+puts "routed, before the ECO"
+report_corner_slack $corners
+
+# The stage mends only what the extracted route misses, and otherwise passes
+# the routed database on as it is.
+set setup [corner_worst_slack $corners max]
+set hold [corner_worst_slack $corners min]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "slew violations $slews, capacitance violations $caps"
+if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0} {
+  puts "no ECO: setup, hold, slew and capacitance are met"
+  write_db $build/8_eco.odb
+  exit
+}
+
+# PLACEMENT BEFORE THE ECO
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires, and is routed
+# again from the incremental global route.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+detailed_route \
+  -output_drc $build/reports/8_eco.drc.rpt \
+  -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+write_db $build/8_eco.odb

@@ -1,0 +1,30 @@
+source flow/common/asap7.tcl
+source flow/common/analysis.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+# One corner a session. With several loaded, every view gets the slow
+# corner's clock-to-output, which hides hold at the level above.
+set corner $::env(CORNER)
+set level $::env(LEVEL)
+set views $build/views
+
+read_db $build/final.odb
+read_corners [list $corner]
+set_kit_rules
+read_spef $build/final.spef
+
+# TIMING VIEW
+# The SDC is read without its driving cells. write_timing_model would count
+# the clock port's driver into every arc, and the level above drives the pins
+# itself. The derates are lifted too, since that level applies its own to the
+# view's arcs.
+set ::clock_tree_built 1
+read_sdc $views/${level}_views.sdc
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
+  $views/${level}_$corner.lib
+report_clock_tree clk [list $corner]

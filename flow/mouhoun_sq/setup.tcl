@@ -1,0 +1,16 @@
+source flow/mouhoun_sq/corners.tcl
+
+set build build/mouhoun_sq
+set flow_sdc flow/mouhoun_sq/mouhoun_sq.sdc
+set picture_width 3200
+
+# ROUTING LAYERS
+# M7 crosses the tiles between the power straps, and M6 only in the tiles'
+# open bands. M8 and M9 carry power alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set scaled_layers {M2 M3 M4 M5 M6 M7}
+
+proc read_corners {corners} {
+  read_top_corners $corners
+}

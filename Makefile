@@ -81,42 +81,54 @@ $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 
 # CLOCK TREE TO FINAL DATABASE
 # Both levels run the same stages, each with its own settings file. $(1) is
-# the level's build folder, $(2) the command that runs a stage and $(3) the
-# files that every stage reads.
+# the level's build folder, $(2) the command that runs a stage, $(3) the files
+# that every stage reads and $(4) the repair sessions, each a set of corners
+# joined by +. A later session of a stage reads that stage's own output.
+SESSIONS = input=$(4); for corners in $(1); do \
+             CORNERS="$${corners//+/ }" STAGE_INPUT=$$input $(2) $(3) 2>&1 | tee -a $(6) || exit 1; \
+             input=$(5); \
+           done
+
 define PHYSICAL_STAGES
 $(1)/hash/cts: FORCE $(1)/5_place.odb
-	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3)
+	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/6_cts.odb: $(1)/hash/cts | $(1)/logs
 	$(2) flow/common/clock_tree.tcl 2>&1 | tee $(1)/logs/6_1_tree.log
-	$(2) flow/common/cts.tcl 2>&1 | tee $(1)/logs/6_cts.log
+	rm -f $(1)/logs/6_cts.log
+	$$(call SESSIONS,$(4),$(2),flow/common/cts.tcl,$(1)/6_1_tree.odb,$(1)/6_cts.odb,$(1)/logs/6_cts.log)
 
 $(1)/hash/grt: FORCE $(1)/6_cts.odb
-	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl $(3)
+	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/7_grt.odb: $(1)/hash/grt | $(1)/logs
-	$(2) flow/common/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
+	rm -f $(1)/logs/7_grt.log
+	$$(call SESSIONS,$(4),$(2),flow/common/grt.tcl,$(1)/6_cts.odb,$(1)/7_grt.odb,$(1)/logs/7_grt.log)
 
 $(1)/hash/route: FORCE $(1)/7_grt.odb
-	@$$(STAGE_HASH) $$@ $(1)/7_grt.odb flow/common/route.tcl $(3)
+	@$$(STAGE_HASH) $$@ $(1)/7_grt.odb flow/common/route.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/7_route.odb: $(1)/hash/route | $(1)/logs
-	$(2) flow/common/route.tcl 2>&1 | tee $(1)/logs/7_route.log
+	CORNERS="$(subst +, ,$(firstword $(4)))" $(2) flow/common/route.tcl 2>&1 | tee $(1)/logs/7_route.log
 
-$(1)/7_route.spef: $(1)/7_route.odb flow/common/extract.tcl flow/common/analysis.tcl
-	ODB=$(1)/7_route.odb SPEF=$$@ $(2) flow/common/extract.tcl 2>&1 | tee $(1)/logs/7_extract.log
-
+# Each ECO session reads the parasitics of its own input.
 $(1)/hash/eco: FORCE $(1)/7_route.odb
-	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl $(3)
+	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)"
 
-$(1)/8_eco.odb: $(1)/hash/eco $(1)/7_route.spef | $(1)/logs
-	$(2) flow/common/eco.tcl 2>&1 | tee $(1)/logs/8_eco.log
+$(1)/8_eco.odb: $(1)/hash/eco | $(1)/logs
+	rm -f $(1)/logs/8_eco.log
+	input=$(1)/7_route.odb; for corners in $(4); do \
+	  ODB=$$$$input SPEF=$(1)/8_eco_input.spef $(2) flow/common/extract.tcl 2>&1 | tee -a $(1)/logs/8_eco.log || exit 1; \
+	  CORNERS="$$$${corners//+/ }" STAGE_INPUT=$$$$input SPEF=$(1)/8_eco_input.spef $(2) flow/common/eco.tcl 2>&1 \
+	    | tee -a $(1)/logs/8_eco.log || exit 1; \
+	  input=$(1)/8_eco.odb; \
+	done
 
 $(1)/hash/final: FORCE $(1)/8_eco.odb
-	@$$(STAGE_HASH) $$@ $(1)/8_eco.odb flow/common/finish.tcl $(3)
+	@$$(STAGE_HASH) $$@ $(1)/8_eco.odb flow/common/finish.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/final.odb: $(1)/hash/final | $(1)/logs
-	$(2) flow/common/finish.tcl 2>&1 | tee $(1)/logs/8_final.log
+	CORNERS="$(subst +, ,$(firstword $(4)))" $(2) flow/common/finish.tcl 2>&1 | tee $(1)/logs/8_final.log
 endef
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-views
@@ -127,7 +139,7 @@ tile-final: $(TILE)/final.gds
 
 TILE_STAGE     = LEVEL=sq_tile $(OPENROAD)
 TILE_STAGE_TCL = flow/common/analysis.tcl $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
-$(eval $(call PHYSICAL_STAGES,$(TILE),$(TILE_STAGE),$(TILE_STAGE_TCL)))
+$(eval $(call PHYSICAL_STAGES,$(TILE),$(TILE_STAGE),$(TILE_STAGE_TCL),SS+TT+FF))
 
 # GDS
 # The GDS keeps the cells as instances of the kit's layouts. KLayout reads the

@@ -1,3 +1,16 @@
+# STAGE DATABASES AND CORNERS
+# A stage may run in several sessions, one a set of corners: the top's AXI
+# clock is generated, and with several corners loaded OpenSTA gives it the
+# slow corner's source latency at the fast one too. A later session reads the
+# stage's own output, and STAGE_INPUT names it.
+proc stage_input {default} {
+  expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : $default}
+}
+
+proc stage_corners {} {
+  expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS TT FF}}
+}
+
 # ANALYSIS CORNERS
 # Repair and reports load the slow and fast corners into one session, so that
 # setup and hold are mended together. Each timing view is written with its own

@@ -12,6 +12,14 @@ set_kit_rules
 set flow_scan_en_free 1
 read_sdc $flow_sdc
 
+# A clock generated below a clock gate is taken out while the tree is built.
+# The builder otherwise counts its source latency twice and delays the gate's
+# branch by 400 ps more than the other gates'. Without it, the branch is
+# balanced as theirs are.
+foreach clock $tree_generated_clocks {
+  delete_generated_clock [get_clocks $clock]
+}
+
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # and M5 at about 19, so the estimate follows M5. The builder's default
@@ -29,10 +37,11 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 25 \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$clock_tree_options
 report_cts
 
 detailed_placement
 check_placement -verbose
 
-write_db $build/6_1_tree.odb
+write_db [expr {[info exists ::env(STAGE_OUTPUT)] ? $::env(STAGE_OUTPUT) : "$build/6_1_tree.odb"}]

@@ -2,8 +2,8 @@ source flow/common/asap7.tcl
 source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_db $build/7_route.odb
-set corners {SS TT FF}
+read_db [stage_input $build/7_route.odb]
+set corners [stage_corners]
 read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
@@ -13,7 +13,7 @@ set flow_scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 foreach corner $corners {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 puts "routed, before the ECO"
 report_corner_slack $corners

@@ -2,8 +2,8 @@ source flow/common/asap7.tcl
 source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_db $build/7_grt.odb
-set corners {SS TT FF}
+read_db [stage_input $build/7_grt.odb]
+set corners [stage_corners]
 read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5

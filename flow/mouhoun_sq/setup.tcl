@@ -4,6 +4,13 @@ set build build/mouhoun_sq
 set flow_sdc flow/mouhoun_sq/mouhoun_sq.sdc
 set picture_width 3200
 
+# CLOCK TREE
+# The tiles are clustered in pairs across the spine. In the builder's own
+# clusters of four, 200 um across, a leaf buffer reached a tile over 86 ps of
+# wire.
+set clock_tree_options {-macro_clustering_size 2 -macro_clustering_max_diameter 60}
+set tree_generated_clocks {axi_clk}
+
 # ROUTING LAYERS
 # M7 crosses the tiles between the power straps, and M6 only in the tiles'
 # open bands. M8 and M9 carry power alone.

@@ -86,7 +86,9 @@ top-final: $(TOP)/final.gds
 TOP_STAGE      = LEVEL=mouhoun_sq TILE_VIEWS=$(TOP_TILE_VIEWS) $(OPENROAD)
 TOP_STAGE_TCL  = flow/common/analysis.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC) $(KIT_TCL) \
                  $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/sq_tile_$(corner).lib)
-$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL)))
+# The AXI clock is generated, so each repair session loads one corner:
+# setup and hold at SS, then hold at FF.
+$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL),SS FF))
 
 $(TOP)/logs:
 	mkdir -p $@

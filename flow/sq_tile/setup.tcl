@@ -1,6 +1,8 @@
 set build build/sq_tile
 set flow_sdc flow/sq_tile/sq_tile_func.sdc
 set picture_width 1600
+set clock_tree_options {}
+set tree_generated_clocks {}
 
 # ROUTING LAYERS
 # M1 holds the cell pins and rails, so signals start on M2. The M6 bands are

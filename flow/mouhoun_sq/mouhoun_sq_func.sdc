@@ -25,9 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
   # Flow only: scan_en stays free, so that repair sees the chains' hold paths.
   # It only changes in shift, which times it at 10 ns, so its setup gets 8
-  # core cycles.
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  # cycles. Both counts are of the capturing clock, since a hold count is
+  # otherwise of the launching one and put the AXI registers' hold check 8 ns
+  # late.
+  set_multicycle_path -setup -end 8 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 } else {
   # scan_en is low whenever the core clock runs at speed. Holding it takes the
   # scan muxes and the clock gates' test enables out of the functional paths.

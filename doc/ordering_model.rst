@@ -192,10 +192,12 @@ Bench cases
 -----------
 
 Each failure above, and each conflict of the specification, is written below as a
-cycle-by-cycle case. They are not yet directed runs of the testbench, whose runs cover
-the same kinds of request at random and in other sequences. Cycles
-are numbered from the first request, ``p`` is the tail at its start, and every load
-reads bytes 0 and 1 of the stores' word.
+cycle-by-cycle case. Each case is a directed sequence of the testbench, inside the run
+given in the table after the list. The reference model checks every result, drain and
+register read of the sequence as in the rest of the run, and the sequence also checks
+the outcome that the case states. It then prints a line such as ``CASE ordering-2 drain
+window: pass``. Cycles are numbered from the first request, ``p`` is the tail at its
+start, and every load reads bytes 0 and 1 of the stores' word.
 
 1. Two data writes after a late retire. Cycle 0: allocate A at ``p`` without data.
    Cycle 1: retire 1 (protocol error). Cycle 2: ``st0`` and ``st1`` write A's data,
@@ -224,3 +226,25 @@ reads bytes 0 and 1 of the stores' word.
    (bytes 0 and 1, data). In one cycle C (byte 0, data) is allocated in segment
    ``sa`` and a load has age C+1. The load hits byte 0 with C and byte 1 with B, and
    does not replay.
+
+====  =============================  ================  =====================================
+Case  Name                           Run               Notes
+====  =============================  ================  =====================================
+1     two data writes after a late   ``test=collide``  ``PROTOCOL_ERRORS`` is read before
+      retire                                           and after, and must rise by two
+2     drain window                   ``test=drain``    ``d`` is the first cycle with
+                                                       ``drain_valid``, with ``drain_ready``
+                                                       held high from cycle 2
+3     window and ``st_free``         ``test=drain``    ``st_free`` checked in ``d`` to
+                                                       ``d+4``
+4     flush and reallocation         ``test=flush``
+5     data write and load            ``test=collide``
+6     same-cycle bypass              ``test=collide``
+7     wrap candidate last            ``test=wrap``     once for each segment ``s``, 0 to 7
+8     rank order                     ``test=forward``  once for each segment ``sa``, 0 to 7,
+                                                       with A, B and C in random slots
+====  =============================  ================  =====================================
+
+The specification bounds no latency from a retired, data-ready head to ``drain_valid``,
+so case 2 counts from the handshake rather than from cycle 2. Every load of the cases is
+presented on all three load ports.

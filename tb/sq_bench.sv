@@ -1050,6 +1050,441 @@ package sq_bench_pkg;
       end
     endtask
 
+    // DIRECTED CASES
+    string       case_name;
+    int          case_errors = 0;
+
+    function void case_begin(string name);
+      case_name = name;
+      case_errors = errors;
+    endfunction
+
+    function void case_end();
+      $display("CASE %s: %s", case_name, (errors == case_errors) ? "pass" : "fail");
+    endfunction
+
+    function void put_loads(bit [40:0] addr, bit [7:0] mask, bit [7:0] age);
+      for (int p = 0; p < LOADS; p++)
+        put_load(p, addr, mask, age);
+    endfunction
+
+    function void expect_data(longint c, int p, bit [7:0] hit, bit [63:0] data, string what);
+      result_t r;
+      r = result_at(c, p);
+      if (!r.valid || r.replay || r.hit != hit || r.data != data)
+        fail($sformatf("%s: load of cycle %0d on port %0d gave valid %0d hit %h replay %0d data %h, expected hit %h data %h",
+                       what, c, p, r.valid, r.hit, r.replay, r.data, hit, data));
+    endfunction
+
+    // First pointer at or after tail that has this entry index.
+    function bit [7:0] pointer_at(bit [6:0] index);
+      bit [6:0] offset;
+      offset = index - model.tail[6:0];
+      return model.tail + 8'(offset);
+    endfunction
+
+    // Allocations on random words, within the core's limit and without retire or drain.
+    task fill_to(bit [7:0] target);
+      int guard;
+      guard = 0;
+      while (model.tail != target) begin
+        int unsigned n;
+        n = distance(model.tail, target);
+        if (n > 2)
+          n = 2;
+        if (n > core_limit)
+          n = core_limit;
+        for (int s = 0; s < int'(n); s++)
+          put_alloc(s, 41'(rng.next()), pick_store_mask(), rng.next(), 1);
+        tick();
+        guard++;
+        if (guard > 200) begin
+          fail("tail does not reach its target");
+          return;
+        end
+      end
+    endtask
+
+    // Flush every unretired store; with nothing retired this empties the queue at once.
+    task flush_all();
+      ctl.drive.flush = 1;
+      tick();
+    endtask
+
+    // Ordering case 1: st0 and st1 write the data of a store that was retired without it.
+    task late_retire_case();
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      bit [40:0] a;
+      bit [63:0] d0;
+      bit [63:0] d1;
+      bit [7:0]  p;
+      bit        drained;
+      longint    c0;
+      int        guard;
+      drain_all();
+      ticks(4);
+      axi_read(REG_COUNTER_BASE + 4 * CNT_ERRORS, count_before);
+      case_begin("ordering-1 two data writes after a late retire");
+      a = 41'(rng.next());
+      d0 = rng.next();
+      d1 = ~d0;
+      p = model.tail;
+      put_alloc(0, a, 8'h03, rng.next(), 0);
+      tick();
+      ctl.drive.retire = 1;
+      tick();
+      put_data(0, p[6:0], d0);
+      put_data(1, p[6:0], d1);
+      tick();
+      put_loads(a, 8'h03, p + 1);
+      tick();
+      c0 = cycle - 1;
+      drained = 0;
+      guard = 0;
+      while (!drained && guard < 2 * DRAIN_WAIT) begin
+        ctl.drive.drain_ready = 1;
+        tick();
+        if (o.drain_valid && applied.drain_ready) begin
+          drained = 1;
+          if (o.drain_addr != a || o.drain_data != d0)
+            fail($sformatf("store %h drained as %h/%h, expected %h/%h", p, o.drain_addr, o.drain_data, a, d0));
+        end
+        guard++;
+      end
+      if (!drained)
+        fail($sformatf("store %h is not drained", p));
+      ticks(6);
+      for (int k = 0; k < LOADS; k++)
+        expect_data(c0, k, 8'h03, {48'b0, d0[15:0]}, "load after two data writes");
+      axi_read(REG_COUNTER_BASE + 4 * CNT_ERRORS, count_after);
+      if (count_after - count_before != 2)
+        fail($sformatf("PROTOCOL_ERRORS rose by %0d, expected 2", count_after - count_before));
+      case_end();
+    endtask
+
+    // Ordering case 2: loads around the release of a drained store, and the L1 behind it.
+    task drain_release_case();
+      bit [40:0] a;
+      bit [63:0] d;
+      bit [63:0] l1_word;
+      bit [7:0]  p;
+      longint    first;
+      longint    handshake;
+      int        guard;
+      drain_all();
+      case_begin("ordering-2 drain window");
+      a = 41'(rng.next());
+      d = rng.next();
+      l1_word = model.l1_read(a);
+      if (d[7:0] == l1_word[7:0])
+        d[7:0] = ~d[7:0];
+      p = model.tail;
+      put_alloc(0, a, 8'h01, d, 1);
+      tick();
+      ctl.drive.retire = 1;
+      tick();
+
+      // loads every cycle, drain_ready high until the handshake
+      first = cycle;
+      handshake = -1;
+      guard = 0;
+      while (handshake < 0 || cycle <= handshake + 3) begin
+        put_loads(a, 8'h03, p + 1);
+        ctl.drive.drain_ready = handshake < 0;
+        tick();
+        if (handshake < 0 && o.drain_valid && applied.drain_ready) begin
+          handshake = cycle - 1;
+          if (o.drain_data != d)
+            fail($sformatf("drain data %h, expected %h", o.drain_data, d));
+        end
+        // the model now holds the L1 as it stands in the next cycle
+        if (handshake >= 0) begin
+          l1_word = model.l1_read(a);
+          if (cycle == handshake + 2 && l1_word[7:0] == d[7:0])
+            fail("the bench L1 shows the drained store before its write latency");
+          if (cycle == handshake + 3 && l1_word[7:0] != d[7:0])
+            fail($sformatf("the bench L1 returns %h for byte 0 three cycles after the drain, expected %h",
+                           l1_word[7:0], d[7:0]));
+        end
+        guard++;
+        if (guard > 4 * DRAIN_WAIT) begin
+          fail("the drain window case does not complete");
+          return;
+        end
+      end
+      ticks(6);
+      for (longint c = first; c <= handshake + 2; c++)
+        for (int k = 0; k < LOADS; k++)
+          expect_data(c, k, 8'h01, {56'b0, d[7:0]}, "load up to two cycles after the drain");
+      for (int k = 0; k < LOADS; k++)
+        expect_data(handshake + 3, k, 8'h00, 64'b0, "load three cycles after the drain");
+      case_end();
+    endtask
+
+    // Ordering case 3: st_free of a full queue across the release of one drained store.
+    task full_release_case();
+      longint handshake;
+      int     guard;
+      drain_all();
+      fill_queue(100);
+      case_begin("ordering-3 window and st_free");
+      ctl.drive.retire = 1;
+      tick();
+      handshake = -1;
+      guard = 0;
+      while (handshake < 0) begin
+        ctl.drive.drain_ready = 1;
+        tick();
+        if (o.drain_valid && applied.drain_ready)
+          handshake = cycle - 1;
+        guard++;
+        if (guard > 2 * DRAIN_WAIT) begin
+          fail("the oldest store of the full queue is not drained");
+          return;
+        end
+      end
+      if (o.st_free != 0)
+        fail($sformatf("st_free %0d in the drain cycle, expected 0", o.st_free));
+      for (int k = 1; k <= 4; k++) begin
+        tick();
+        if (int'(o.st_free) != ((k >= 3) ? 1 : 0))
+          fail($sformatf("st_free %0d in cycle d+%0d, expected %0d", o.st_free, k, (k >= 3) ? 1 : 0));
+      end
+      case_end();
+      drain_all();
+    endtask
+
+    // Ordering case 4: an allocation into a flushed entry, with a load in the same cycle.
+    task flush_reallocation_case();
+      bit [40:0] a;
+      bit [63:0] d;
+      bit [7:0]  p;
+      longint    c0;
+      drain_all();
+      case_begin("ordering-4 flush and reallocation");
+      a = 41'(rng.next());
+      d = rng.next();
+      p = model.tail;
+      put_alloc(0, a, 8'h03, rng.next(), 0);
+      tick();
+      ctl.drive.flush = 1;
+      tick();
+      put_alloc(0, a, 8'h01, d, 1);
+      put_loads(a, 8'h03, p + 1);
+      tick();
+      c0 = cycle - 1;
+      if (model.tail != p + 1)
+        fail($sformatf("the allocation after the flush took %h, expected %h", model.tail - 1, p));
+      ticks(6);
+      for (int k = 0; k < LOADS; k++)
+        expect_data(c0, k, 8'h01, {56'b0, d[7:0]}, "load beside the reallocation of a flushed entry");
+      case_end();
+      drain_all();
+    endtask
+
+    // Ordering case 5: a data write and a load in one cycle.
+    task data_write_load_case();
+      bit [40:0] a;
+      bit [63:0] d;
+      bit [7:0]  p;
+      longint    c0;
+      case_begin("ordering-5 data write and load in one cycle");
+      a = 41'(rng.next());
+      d = rng.next();
+      p = model.tail;
+      put_alloc(0, a, 8'h03, rng.next(), 0);
+      tick();
+      put_data(0, p[6:0], d);
+      put_loads(a, 8'h03, p + 1);
+      tick();
+      c0 = cycle - 1;
+      put_loads(a, 8'h03, p + 1);
+      tick();
+      ticks(6);
+      for (int k = 0; k < LOADS; k++) begin
+        expect_result(c0, k, 8'h00, 1, "load beside the data write");
+        expect_data(c0 + 1, k, 8'h03, {48'b0, d[15:0]}, "load after the data write");
+      end
+      case_end();
+    endtask
+
+    // Ordering case 6: an allocation with data and a younger load in one cycle.
+    task same_cycle_bypass_case();
+      bit [40:0] a;
+      bit [63:0] d;
+      longint    c0;
+      case_begin("ordering-6 same-cycle bypass");
+      a = 41'(rng.next());
+      d = rng.next();
+      put_alloc(0, a, 8'h03, d, 1);
+      put_loads(a, 8'h03, model.tail + 1);
+      tick();
+      c0 = cycle - 1;
+      ticks(6);
+      for (int k = 0; k < LOADS; k++)
+        expect_data(c0, k, 8'h03, {48'b0, d[15:0]}, "load beside the allocation");
+      case_end();
+    endtask
+
+    // Ordering case 7: the wrap candidate of segment s ranks after every other candidate.
+    task wrap_last_case(bit [2:0] s);
+      bit [40:0] a;
+      bit [63:0] db;
+      bit [63:0] dd;
+      longint    c0;
+      move_tail_to(pointer_at({s, 4'd15}));
+      case_begin($sformatf("ordering-7 wrap candidate last, segment %0d", s));
+      a = 41'(rng.next());
+      db = rng.next();
+      dd = rng.next();
+      put_alloc(0, a, 8'h03, rng.next(), 0);
+      tick();
+      fill_to(pointer_at({s + 3'd1, 4'(rng.below(15))}));
+      put_alloc(0, a, 8'h03, db, 1);
+      tick();
+      put_alloc(0, a, 8'h01, rng.next(), 0);
+      tick();
+      fill_to(pointer_at({s, 4'd0}));
+      put_alloc(0, a, 8'h01, dd, 1);
+      put_loads(a, 8'h03, model.tail + 1);
+      tick();
+      c0 = cycle - 1;
+      ticks(6);
+      for (int k = 0; k < LOADS; k++)
+        expect_data(c0, k, 8'h03, {48'b0, db[15:8], dd[7:0]}, "wrap candidate against the younger stores");
+      case_end();
+      flush_all();
+    endtask
+
+    // Ordering case 8: candidates of segments sa-2 and sa-1 in rank order.
+    task rank_order_case(bit [2:0] sa);
+      bit [40:0] a;
+      bit [63:0] db;
+      bit [63:0] dc;
+      longint    c0;
+      move_tail_to(pointer_at({sa - 3'd2, 4'(rng.below(16))}));
+      case_begin($sformatf("ordering-8 rank order, segment %0d", sa));
+      a = 41'(rng.next());
+      db = rng.next();
+      dc = rng.next();
+      put_alloc(0, a, 8'h03, rng.next(), 0);
+      tick();
+      fill_to(pointer_at({sa - 3'd1, 4'(rng.below(16))}));
+      put_alloc(0, a, 8'h03, db, 1);
+      tick();
+      fill_to(pointer_at({sa, 4'(rng.below(16))}));
+      put_alloc(0, a, 8'h01, dc, 1);
+      put_loads(a, 8'h03, model.tail + 1);
+      tick();
+      c0 = cycle - 1;
+      ticks(6);
+      for (int k = 0; k < LOADS; k++)
+        expect_data(c0, k, 8'h03, {48'b0, db[15:8], dc[7:0]}, "candidates of two segments");
+      case_end();
+      flush_all();
+    endtask
+
+    // WRAP-PASS PICKS
+    // One of the 70 byte values with four bits set, of which no two OR to either one.
+    function bit [7:0] four_ones(int n);
+      int k;
+      k = 0;
+      for (int v = 0; v < 256; v++) begin
+        if ($countones(8'(v)) == 4) begin
+          if (k == n % 70)
+            return 8'(v);
+          k++;
+        end
+      end
+      return 8'h0f;
+    endfunction
+
+    function bit [63:0] slot_data(int slot, int fill);
+      bit [63:0] d;
+      for (int b = 0; b < 8; b++)
+        d[8*b +: 8] = four_ones(16 * b + slot + 7 * fill);
+      return d;
+    endfunction
+
+    // With the queue full and tail at slot 1 of segment s, slots 1 to 15 of s hold the
+    // oldest stores, and every match there is a wrap candidate of a load with age at
+    // tail. Slots x and x+d (d of 1 to 5, 9 and 13) share a word, and the younger one
+    // alone must be picked, which reaches every node of the suffix OR. A slot without a
+    // pair in a fill has a word of its own. Each fill uses the next segment.
+    task wrap_pass_picks();
+      int        steps [7] = '{1, 2, 3, 4, 5, 9, 13};
+      bit [15:0] pairs [$];
+      int        fill_of [$];
+      bit [15:0] used [$];
+      bit [40:0] word [16];
+      int        top [16];
+      longint    load_cycle [16];
+      int        classes;
+      int        slot_class [16];
+      bit [7:0]  base;
+
+      foreach (steps[i])
+        for (int x = 1; x + steps[i] < 16; x++)
+          pairs.push_back((16'(1) << x) | (16'(1) << (x + steps[i])));
+      foreach (pairs[i]) begin
+        int f;
+        f = 0;
+        while (f < used.size() && (used[f] & pairs[i]) != 0)
+          f++;
+        if (f == used.size())
+          used.push_back(16'h0000);
+        used[f] = used[f] | pairs[i];
+        fill_of.push_back(f);
+      end
+
+      for (int f = 0; f < used.size(); f++) begin
+        bit [2:0] s;
+        s = 3'(f);
+        classes = 0;
+        foreach (pairs[i]) begin
+          if (fill_of[i] != f)
+            continue;
+          word[classes] = 41'(rng.next());
+          for (int j = 1; j < 16; j++)
+            if (pairs[i][j]) begin
+              slot_class[j] = classes;
+              top[classes] = j;
+            end
+          classes++;
+        end
+        for (int j = 1; j < 16; j++) begin
+          if (used[f][j])
+            continue;
+          word[classes] = 41'(rng.next());
+          slot_class[j] = classes;
+          top[classes] = j;
+          classes++;
+        end
+
+        move_tail_to(pointer_at({s, 4'd1}));
+        base = model.tail;
+        for (int j = 1; j < 16; j += 2) begin
+          put_alloc(0, word[slot_class[j]], 8'hff, slot_data(j, f), 1);
+          if (j < 15)
+            put_alloc(1, word[slot_class[j + 1]], 8'hff, slot_data(j + 1, f), 1);
+          tick();
+        end
+        fill_to(base + 8'd128);
+        for (int c = 0; c < classes; c++) begin
+          put_loads(word[c], 8'hff, model.tail);
+          tick();
+          load_cycle[c] = cycle - 1;
+        end
+        ticks(6);
+        for (int c = 0; c < classes; c++)
+          for (int k = 0; k < LOADS; k++)
+            expect_data(load_cycle[c], k, 8'hff, slot_data(top[c], f),
+                        $sformatf("wrap pick in segment %0d, slot %0d", s, top[c]));
+        flush_all();
+      end
+    endtask
+
     // TESTS
 
     // Sustained run: full queue, three searches, one store write and one drain a cycle.
@@ -1206,6 +1641,11 @@ package sq_bench_pkg;
       younger_store_case(8'd200);
       younger_store_case(8'd0);
 
+      // rank order of the segments below the age
+      for (int s = 0; s < 8; s++)
+        rank_order_case(3'(s));
+      drain_all();
+
       // partial byte overlap across three stores
       a = pool[1];
       for (int i = 0; i < 3; i++)
@@ -1344,6 +1784,11 @@ package sq_bench_pkg;
         ticks(6);
       end
 
+      // wrap candidates
+      for (int s = 0; s < 8; s++)
+        wrap_last_case(3'(s));
+      wrap_pass_picks();
+
       // random traffic over several laps
       ctl.k_pool = 4;
       ctl.k_alloc = 90;
@@ -1417,6 +1862,8 @@ package sq_bench_pkg;
 
     task test_drain();
       bit [31:0] data;
+      drain_release_case();
+      full_release_case();
       ctl.k_pool = 2;
       for (int i = 0; i < 12; i++)
         drain_window_case(2 + i % 3);
@@ -1490,6 +1937,7 @@ package sq_bench_pkg;
       bit [31:0] data;
       bit [40:0] a;
       longint    c0;
+      flush_reallocation_case();
       a = pool[0];
       for (int i = 0; i < 8; i++) begin
         // stores, some retired, then a flush with loads in flight
@@ -1715,6 +2163,12 @@ package sq_bench_pkg;
       axi_write(REG_CONTROL, 0);
       drain_all();
 
+      // ordering cases
+      late_retire_case();
+      data_write_load_case();
+      same_cycle_bypass_case();
+      drain_all();
+
       // random traffic with protocol errors
       ctl.k_pool = 3;
       ctl.k_error = 60;
@@ -1742,6 +2196,7 @@ package sq_bench_pkg;
     task test_axi();
       bit [31:0] data;
       bit [11:0] addr;
+      bit [3:0]  strobes [COUNTERS] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1110, 4'b0000};
       // control and index with strobes
       axi_write(REG_CONTROL, 32'hffffffff);
       axi_read(REG_CONTROL, data);
@@ -1810,6 +2265,11 @@ package sq_bench_pkg;
       drain_all();
       ticks(8);
       read_all_registers();
+      // counter clears by byte strobe
+      for (int k = 0; k < COUNTERS; k++) begin
+        axi_write(REG_COUNTER_BASE + 12'(4 * k), 32'(rng.next()), strobes[k]);
+        axi_read(REG_COUNTER_BASE + 12'(4 * k), data);
+      end
       // clearing every counter, with any data
       for (int k = 0; k < COUNTERS; k++)
         axi_write(REG_COUNTER_BASE + 12'(4 * k), 32'(rng.next()));

@@ -514,7 +514,9 @@ package sq_ref_pkg;
             read_index = data[6:0];
         default:
           if (a >= REG_COUNTER_BASE && a < REG_COUNTER_BASE + 4 * COUNTERS)
-            counter[(a - REG_COUNTER_BASE) >> 2] = 0;
+            for (int b = 0; b < 4; b++)
+              if (strb[b])
+                counter[(a - REG_COUNTER_BASE) >> 2][8*b +: 8] = 0;
       endcase
     endfunction
 

@@ -41,6 +41,12 @@ clock_tree_synthesis \
   {*}$clock_tree_options
 report_cts
 
+# Sparse registers, such as the top's port registers along the die edges,
+# still shared leaf nets up to 150 um long, whose far pins read 88 ps of clock
+# slew at TT. Long clock wires are buffered.
+set_routing_layers -clock $clock_layers
+repair_clock_nets -max_wire_length 40
+
 detailed_placement
 check_placement -verbose
 

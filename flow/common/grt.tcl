@@ -7,7 +7,7 @@ set corners [stage_corners]
 read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
-scale_layer_capacitance $scaled_layers 1.2 SS
+scale_layer_capacitance $scaled_layers 1.2 [lindex $corners 0]
 
 set flow_scan_en_free 1
 set ::clock_tree_built 1

@@ -62,6 +62,7 @@ package sq_bench_pkg;
     localparam int DRAIN_WAIT  = 10;  // cycles a drainable head may wait for drain_valid
     localparam int READ_WAIT   = 48;  // cycles from an AXI address handshake to its response
     localparam int READ_SLACK  = 3;   // cycles of state before an address handshake that a read may return
+    localparam int LATENCY_BOUND = 5; // cycles from a load request to its result, at most
 
     sq_bench_controls ctl = new();
 
@@ -685,6 +686,17 @@ package sq_bench_pkg;
             stat_hits++;
           if (seen.replay)
             stat_replays++;
+        end
+      end
+
+      // latency bound
+      for (int p = 0; p < LOADS; p++) begin
+        for (int k = 0; k < presented_count[p]; k++) begin
+          longint load_cycle;
+          load_cycle = presented[p][(presented_first[p] + k) % 16];
+          if (cycle - load_cycle == LATENCY_BOUND)
+            fail($sformatf("res%0d: no result for the load of cycle %0d within %0d cycles",
+                           p, load_cycle, LATENCY_BOUND));
         end
       end
       if (core_seen)
@@ -1534,6 +1546,12 @@ package sq_bench_pkg;
       $display("FIGURE drains_per_cycle %0.3f", real'(stat_drains - start_drains) / real'(window));
       $display("FIGURE workload_start_ns %0.1f", start_ns);
       $display("FIGURE workload_end_ns %0.1f", end_ns);
+      if (stat_results - start_results < LOADS * window)
+        fail($sformatf("%0d results in the %0d-cycle window, below %0d searches a cycle",
+                       stat_results - start_results, window, LOADS));
+      if (stat_store_writes - start_writes < window)
+        fail($sformatf("%0d store writes in the %0d-cycle window, below one a cycle",
+                       stat_store_writes - start_writes, window));
       if (stat_drains - start_drains != window)
         fail($sformatf("%0d drains in the %0d-cycle window", stat_drains - start_drains, window));
 

@@ -82,8 +82,9 @@ $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 # CLOCK TREE TO FINAL DATABASE
 # Both levels run the same stages, each with its own settings file. $(1) is
 # the level's build folder, $(2) the command that runs a stage, $(3) the files
-# that every stage reads and $(4) the repair sessions, each a set of corners
-# joined by +. A later session of a stage reads that stage's own output.
+# that every stage reads, $(4) the repair sessions, each a set of corners
+# joined by +, and $(5) a script that adjusts the tree, if any. A later
+# session of a stage reads that stage's own output.
 SESSIONS = input=$(4); for corners in $(1); do \
              CORNERS="$${corners//+/ }" STAGE_INPUT=$$input $(2) $(3) 2>&1 | tee -a $(6) || exit 1; \
              input=$(5); \
@@ -91,10 +92,11 @@ SESSIONS = input=$(4); for corners in $(1); do \
 
 define PHYSICAL_STAGES
 $(1)/hash/cts: FORCE $(1)/5_place.odb
-	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3) "SESSIONS=$(4)"
+	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3) "SESSIONS=$(4)" $(5)
 
 $(1)/6_cts.odb: $(1)/hash/cts | $(1)/logs
 	$(2) flow/common/clock_tree.tcl 2>&1 | tee $(1)/logs/6_1_tree.log
+	$(if $(5),$(2) $(5) 2>&1 | tee $(1)/logs/6_1_skew.log)
 	rm -f $(1)/logs/6_cts.log
 	$$(call SESSIONS,$(4),$(2),flow/common/cts.tcl,$(1)/6_1_tree.odb,$(1)/6_cts.odb,$(1)/logs/6_cts.log)
 

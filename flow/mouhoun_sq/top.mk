@@ -87,8 +87,9 @@ TOP_STAGE      = LEVEL=mouhoun_sq TILE_VIEWS=$(TOP_TILE_VIEWS) $(OPENROAD)
 TOP_STAGE_TCL  = flow/common/analysis.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC) $(KIT_TCL) \
                  $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/sq_tile_$(corner).lib)
 # The AXI clock is generated, so each repair session loads one corner:
-# setup and hold at SS, then hold at FF.
-$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL),SS FF))
+# setup and hold at SS, then hold at FF. The tree is adjusted for the port
+# registers before repair.
+$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL),SS FF,$(TOP_FLOW)/clock_skew.tcl))
 
 $(TOP)/logs:
 	mkdir -p $@

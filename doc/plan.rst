@@ -333,6 +333,25 @@ top's tree allows for the tiles' insertion delay from their timing views, so the
 tile registers and the top's registers see one arrival. The AXI clock gate sits
 beside the AXI block, and its output tree is balanced with the rest.
 
+The tree builder needed four settings that the first top tree showed:
+
+* The tiles are clustered in pairs across the spine. In the builder's own clusters
+  of four, 200 um across, one leaf buffer reached a tile over 86 ps of wire.
+* ``axi_clk`` is removed while the tree is built and created again for repair. With
+  it defined, the builder counted its source latency twice and clocked the AXI
+  registers about 600 ps after the core registers.
+* Leaf clusters hold at most 20 registers within 25 um, and leaf wires over 40 um
+  are buffered. The top's sparse port registers otherwise shared leaf nets up to
+  150 um long, with up to 88 ps of clock slew at TT.
+* A script moves a late port register's clock gate, or else its leaf buffer, one
+  level up the tree, until every port register lies within 25 ps of the mean
+  arrival at SS. Routing adds about 17 ps to that spread.
+
+Timing repair of the top loads one corner a session, SS and then FF. With several
+corners loaded, OpenSTA gives the generated ``axi_clk`` the slow corner's source
+latency at the fast corner too, and hold repair then chases misses that do not
+exist. The tile has no generated clock and is repaired at SS, TT and FF together.
+
 Scan
 ----
 

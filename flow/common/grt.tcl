@@ -52,6 +52,20 @@ repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# Legalizing the hold buffers can move cells far enough to undo setup repair
+# (in one tile run, +26 ps became -174 ps on the reset's fanout), so setup is
+# repaired again on the new route while it misses.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  if {[corner_worst_slack $corners max] >= 0.0} break
+  puts "global route, setup repair again (round $round)"
+  report_corner_slack $corners
+  repair_timing -setup -setup_margin 25 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+}
 check_placement -verbose
 
 write_db $build/7_grt.odb

@@ -35,6 +35,18 @@ if {$length > $max_length} {
   utl::error FLW 2 "[llength $flops] scan flops give chains of $length, over the limit of $max_length"
 }
 
+# Synthesis gave the tie of a scan output port to the first tile's segment
+# number too, under the port's name. A netlist reads such a net as the port,
+# which gave scan_out[64] two drivers and fed the segment number from the
+# chain, so the tie takes a name of its own before the port moves to its chain.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[string match {scan_out\[*} [$bterm getName]] && $net ne "NULL" && [$net getName] eq [$bterm getName]} {
+    $net rename "[regsub -all {\W} [$bterm getName] _]tie"
+    puts "renamed the tie net of [$bterm getName]"
+  }
+}
+
 set band [expr {round(2.16 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lmap item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 1}]

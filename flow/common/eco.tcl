@@ -25,8 +25,12 @@ set hold [corner_worst_slack $corners min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 puts "slew violations $slews, capacitance violations $caps"
-if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0} {
-  puts "no ECO: setup, hold, slew and capacitance are met"
+# Sign-off's own extraction and timing read a few picoseconds apart from the
+# flow's (a top hold path read +3.1 here and -1.3 there), so slack under 5 ps
+# is mended too.
+set margin 5.0
+if {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0} {
+  puts "no ECO: setup, hold, slew and capacitance are met with $margin ps in hand"
   write_db $build/8_eco.odb
   exit
 }
@@ -42,8 +46,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -150,11 +150,15 @@ puts [format "tiles: south row y %.3f to %.3f um, north row y %.3f to %.3f um" \
 
 # ROWS
 # Cells go in the spine and in the few rows between each tile row and its die
-# edge, which hold the port buffers. The channels keep no rows.
+# edge, which hold the port buffers. The channels keep no rows. A row pair is
+# left empty beside each tile edge. A rail on the edge itself overlapped the
+# tile's M2 obstruction, and its vias up to M7 were left out there, which cut
+# the spine's first rows off their supply.
+set gap [um [expr {2 * $row_height}]]
 set bands [list \
-  [list [um $margin_y] $south_bottom] \
-  [list [um $spine_bottom] [um $spine_top]] \
-  [list $north_top [um [expr {$die_height - $margin_y}]]]]
+  [list [um $margin_y] [expr {$south_bottom - $gap}]] \
+  [list [expr {$south_top + $gap}] [expr {$north_bottom - $gap}]] \
+  [list [expr {$north_top + $gap}] [um [expr {$die_height - $margin_y}]]]]
 set kept 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -206,6 +206,7 @@ clean-tile:
 
 include flow/mouhoun_sq/top.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at each level and the
@@ -213,7 +214,8 @@ include scripts/checks.mk
 # the target fails at the end if any did.
 SIGNOFF_CHECKS = signoff-sq_tile signoff-mouhoun_sq \
                  targets-sq_tile targets-mouhoun_sq \
-                 check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir
+                 check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
+                 check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad
 
 .PHONY: signoff signoff-layout handoff targets-sq_tile targets-mouhoun_sq
 signoff:

@@ -30,6 +30,11 @@ if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
   # late.
   set_multicycle_path -setup -end 8 -from [get_ports scan_en]
   set_multicycle_path -hold -end 7 -from [get_ports scan_en]
+
+  # Flow only: flat timing across the hierarchy read hold up to 24 ps worse on
+  # paths from the tiles' outputs than the top does with the tiles' views, so
+  # repair keeps that much more in hand.
+  set_clock_uncertainty -hold 32 [get_clocks {clk axi_clk}]
 } else {
   # scan_en is low whenever the core clock runs at speed. Holding it takes the
   # scan muxes and the clock gates' test enables out of the functional paths.

@@ -1,0 +1,263 @@
+# The kit reader silences messages by OpenROAD's command, which sta lacks.
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {tool id} {
+    suppress_msg $id
+  }
+}
+source flow/common/asap7.tcl
+source flow/common/analysis.tcl
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+set run "flat $corner $mode"
+file mkdir $reports
+
+set problems {}
+proc problem {text} {
+  global problems run
+  lappend problems $text
+  puts "$run: FAIL $text"
+}
+
+proc slack_text {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format %.1f $value]
+}
+
+# A name that the netlist lacks is only a warning in read_spef, so every
+# warning fails the run.
+proc read_parasitics {args} {
+  global spef_warnings
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -inline -line {^Warning.*$} $text]
+  if {[llength $warnings]} {
+    puts $spef_warnings [join $warnings \n]
+    problem "read_spef $args: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+proc drives_load {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 1
+  }
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+proc worst_path {side} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  set start [[[$worst path] start_path] pin]
+  return [format "%.1f from %s to %s" [sta::time_sta_ui [$worst slack]] [get_full_name $start] \
+    [get_full_name [$worst pin]]]
+}
+
+# INPUTS
+# FLAT_TOP_SPEF=none times the tiles' parasitics under a top without its
+# own, to try the linking before the top is routed. Such a run never passes.
+set top_spef $::env(FLAT_TOP_SPEF)
+set inputs {FLAT_SDC FLAT_TILE_NETLIST FLAT_TOP_NETLIST FLAT_TILE_SPEF}
+if {$top_spef eq "none"} {
+  problem "no top parasitics (FLAT_TOP_SPEF=none)"
+} else {
+  lappend inputs FLAT_TOP_SPEF
+}
+foreach name $inputs {
+  if {![file readable $::env($name)]} {
+    problem "$name $::env($name) is missing"
+    puts "$run: FAIL"
+    exit 1
+  }
+}
+
+# LIBRARIES AND NETLISTS
+read_kit_corners [list $corner]
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design mouhoun_sq
+
+set tiles [get_cells -filter "ref_name == sq_tile" *]
+if {[llength $tiles] != $::env(FLAT_TILES)} {
+  problem "[llength $tiles] instances of sq_tile, expected $::env(FLAT_TILES)"
+}
+set tile_names [lsort [lmap tile $tiles {get_full_name $tile}]]
+
+# PARASITICS
+# Each copy reads the tile's own extraction below its instance path, named
+# plainly (g_segment[0].u_tile) as sta prints it. The top's file goes first: a
+# net that crosses a tile pin belongs to the top's network, and the tile's
+# part of it joins that network. Read the other way round, the top's file
+# would replace the tiles' parts.
+set spef_warnings [open $reports/spef_warnings.rpt w]
+if {$top_spef ne "none"} {
+  read_parasitics $top_spef
+}
+foreach name $tile_names {
+  read_parasitics -path $name $::env(FLAT_TILE_SPEF)
+}
+close $spef_warnings
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set channel [open $reports/annotation.rpt w]
+puts $channel $annotation
+close $channel
+
+# Unannotated drivers by level. The report escapes the brackets in names and
+# lists each partly annotated driver's missing loads below it, indented
+# further. Drivers without a load (the tree's dummy loads, unread input bits)
+# have no wire to extract and are left out.
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+  problem "report_parasitic_annotation gave no count"
+}
+set missing [dict create]
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S.*)$} $line -> pin]} continue
+  if {![drives_load $pin]} {
+    incr unloaded
+    continue
+  }
+  set path [string map {\\ ""} $pin]
+  set level top
+  foreach name $tile_names {
+    if {[string first "$name/" $path] == 0} {
+      set level $name
+      break
+    }
+  }
+  dict incr missing $level
+}
+if {$unloaded} {
+  puts "$run: $unloaded drivers without a load left out of the annotation count"
+}
+if {[dict size $missing]} {
+  set counts {}
+  dict for {level count} $missing {
+    lappend counts "$level $count"
+  }
+  problem "unannotated drivers: [join $counts {, }] (see $reports/annotation.rpt)"
+}
+
+# CONSTRAINTS
+# The top's SDC, as sign-off reads it for the mode, with the tree built
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER $corner
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    set_propagated_clock $clock
+  }
+}
+
+# SLACK
+set scene [sta::find_scene $corner]
+set figures {}
+foreach {check side} {setup max hold min} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+  dict set figures $check [list $wns $tns]
+  if {abs($wns) > 1e20} {
+    problem "no $check paths"
+  }
+}
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 \
+  > $reports/hold.rpt
+
+# TILE BOUNDARY
+# Paths through the pins of each copy, into it and out of it. Every tile input
+# is registered at the pin edge and every output comes from a register, so
+# these are the spine's paths with the tile's own share at both ends.
+set boundary_in {}
+set boundary_out {}
+set crossing [dict create]
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  foreach direction {input output} {
+    set pins [get_pins -of_objects $tile -filter "direction == $direction"]
+    set pins [lmap pin $pins {expr {[get_name $pin] eq "clk" ? [continue] : $pin}}]
+    if {$direction eq "input"} {
+      lappend boundary_in {*}$pins
+    } else {
+      lappend boundary_out {*}$pins
+    }
+    set line [format "%s %-22s %-6s" $run $name $direction]
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+      set worst 1e30
+      foreach end $ends {
+        set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+      }
+      append line [format " %s %7s" $check [slack_text $worst]]
+      dict set crossing $name $direction $check $worst
+    }
+    puts $line
+  }
+}
+
+foreach {check side} {setup max hold min} {
+  report_checks -through $boundary_in -path_delay $side -group_path_count 5 -sort_by_slack \
+    -format full_clock_expanded -digits 1 > $reports/crossing_in_$check.rpt
+  report_checks -through $boundary_out -path_delay $side -group_path_count 5 -sort_by_slack \
+    -format full_clock_expanded -digits 1 > $reports/crossing_out_$check.rpt
+}
+
+# SUMMARY
+lassign [dict get $figures setup] setup_wns setup_tns
+lassign [dict get $figures hold] hold_wns hold_tns
+puts [format "%s setup wns %s tns %.1f hold wns %s tns %.1f" $run \
+  [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns]
+set crossing_setup 1e30
+set crossing_hold 1e30
+dict for {name directions} $crossing {
+  dict for {direction checks} $directions {
+    set crossing_setup [expr {min($crossing_setup, [dict get $checks setup])}]
+    set crossing_hold [expr {min($crossing_hold, [dict get $checks hold])}]
+  }
+}
+puts [format "%s crossing setup wns %s hold wns %s" $run [slack_text $crossing_setup] [slack_text $crossing_hold]]
+if {$crossing_setup > 1e20 || $crossing_hold > 1e20} {
+  problem "no timed path crosses a tile boundary"
+}
+
+if {$setup_wns < 0} {
+  problem "setup [worst_path max]"
+}
+if {$hold_wns < 0} {
+  problem "hold [worst_path min]"
+}
+if {[llength $problems]} {
+  puts "$run: FAIL"
+  exit 1
+}
+puts "$run: PASS"
+exit 0

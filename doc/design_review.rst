@@ -103,8 +103,8 @@ commit that added it. A row marked planned has not run yet.
      - minor
      - Every clock gate's enable includes its registers' reset and clears (plan,
        section Resets).
-     - test=reset_core with ``drain_ready`` low; the four-state simulation after
-       reset is planned
+     - test=reset_core with ``drain_ready`` low; the four-state simulation
+       (``make check-fourstate``) finds no control output unknown after either reset
    * - 13
      - A drain read from a column-0 tile back to the east end is about 970 um of wire
        plus decode and multiplexer, 1.25 to 1.41 ns.

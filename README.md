@@ -7,38 +7,42 @@ retires, flushes and drains entries, picks across the segments and merges each r
 and holds an AXI4-Lite port for control, entry readout and event counters. The target
 is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Placed segment tile](runs/sq_tile_placed.png)
+![Routed segment tile](runs/sq_tile_routed.png)
 
-The picture is the placed segment tile (103.7 x 51.8 um) from the trial run recorded in
-runs/trial_netlist.rst. The design is **not signed off**: it has been synthesized and
-placed at both levels, and the tile's clock tree and global route are done.
+The picture is the routed segment tile (103.7 x 51.8 um, M6 bands left open for the
+top) from run route-2, recorded in runs/tile_signoff_1.rst. The design is **not signed
+off**. Both levels have been routed to GDS and run through the whole sign-off command,
+which fails at both; every miss is listed in signoff/pending. RTL freeze has not been
+declared.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns, setup uncertainty 35 ps, hold 8 ps | tile routed WNS -36.5 ps at SS, hold +4.1 ps at FF (flow, extracted); top placed WNS -5.0 ps with a placeholder tile view | runs/tile_route.rst, runs/trial_netlist.rst |
-| searches per cycle | 3 | 3.000 (bench, RTL) | bench test=workload |
-| store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained (bench, RTL); bursts of 2 in test=bursts | bench test=workload |
-| load latency | at most 5 cycles | 5 (bench, RTL) | bench test=workload |
+| core clock | 1.176 ns at SS, 5% OCV | tile -8.5 ps setup at SS, +3.9 ps hold (sign-off); top see runs/top_signoff_1.rst | route-2 (8c5ec4b stages), top-2 |
+| searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
+| store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
+| load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
-| top size | 14,000 cells of its own planned | 21,460 cells after synthesis, 3,647 flops | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| channels | at most 12 um | tile outline leaves 6.3 um across, 3.2 um up; top 6.05 um between tiles | runs/trial_netlist.rst |
-| SLVT share | at most 35% per level | tile 19.1% at floorplan, top 21.2% placed | runs/trial_netlist.rst |
-| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365 | runs/trial_netlist.rst |
-| static IR drop | 3% at 1.25 times peak power | not yet measured | |
-| sign-off | SIGNOFF PASS at both levels | not yet run | |
+| clock slew | 60 ps at TT | tile 66.6 ps (open); fixed in the stages, not yet re-run | route-2 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.465% (open); top see runs/top_signoff_1.rst | route-2, top-2 |
+| IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) on the trial top | project check-ir, top-1 |
+| SLVT share | at most 35% per level | tile 16.1% routed | route-2 |
+| scan chains | at most 400 flops | tile 8 chains, longest 336, all shift (check-scan); top 74 chains, longest 365 | check-scan on route-2 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | route-2, top-2 |
 
-Figures come from commits on main of 2026-12-23; each record in runs/ names the
-commit it was made from.
+Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
+table of runs.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every level and is the
 only source of a sign-off, together with OpenROAD-flow-scripts (synthesis), OpenROAD,
-Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on the build
-machine. `rumur` (Debian package) runs the ordering models.
+OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on
+the build machine. `rumur` (Debian package) runs the ordering models.
 
 ## Layout of the repository
 
@@ -47,25 +51,43 @@ machine. `rumur` (Debian package) runs the ordering models.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench and reference model |
 | model/ | Murphi models of the ordering and replay rules (`make model`) |
-| doc/ | plan, interface specification, microarchitecture, integration notes, design review |
+| doc/ | plan, interface specification, microarchitecture, integration notes, design review, ordering models |
 | designs/ | design descriptions for the sign-off command |
-| flow/ | synthesis settings, constraints by mode, and the OpenROAD stages of each level |
+| flow/ | synthesis settings, constraints by mode, and the OpenROAD stages: flow/common for both levels, flow/sq_tile and flow/mouhoun_sq for each level's floorplan, grid, placement and settings |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | scripts/ | the project's own checks |
-| tests/cases/ | bad inputs for the project's own checks |
+| tests/ | bad inputs for the project's own checks, and the four-state testbench |
 | runs/ | run table, run records and layout pictures |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
-lock, design and bench checks on both levels, the tile's flow through placement with
-the early sign-off checks on the placed database, the floorplan and scan target check
-(and its bad-input case), and the top's synthesis with the early checks on its
-netlist.
+lock, design, bench, coverage and mutant checks on both levels, the tile's flow through
+placement with the early sign-off checks on the placed database, the floorplan and
+scan target check (and its bad-input case), and the top's synthesis with the early
+checks on its netlist.
 
-`make tile-place` and `make top-place` build each level to placement. Every stage is
-redone when the content of its inputs changes. `build/` may be a link to a cache
-folder outside the checkout.
+| target | what it does |
+|---|---|
+| `make tile-final`, `make top-final` | each level to its GDS: synthesis, floorplan, scan, grid, placement, clock tree, global and detailed route, ECO, finish |
+| `make tile-views`, `make top-views` | abstract, timing views at SS, TT and FF (one corner a session), netlist and parasitics |
+| `make handoff` | the hand-off set of both levels in build/handoff: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | both levels to GDS, then `signoff run --record` at each level and the project's checks; it fails when any of them fails |
+| `make model` | the two Murphi ordering models |
+
+Every stage is redone when the content of its inputs changes. `build/` may be a link to
+a cache folder outside the checkout. The physical stages run at a fixed eight threads
+(`FLOW_THREADS`), the checks at four.
+
+The project's own checks, each with a bad-input target that must fail:
+
+| check | target | bad input |
+|---|---|---|
+| floorplan and scan targets (utilization, SLVT share, channels, keep-outs, pin sides, orientation, layers, chains) | `targets-sq_tile`, `targets-mouhoun_sq` (and in CI) | a tile pin moved north |
+| scan shift through every chain on the final netlists | `check-scan-sq_tile`, `check-scan-mouhoun_sq` | `check-scan-bad` |
+| four-state simulation, no control output unknown after reset | `check-fourstate` | `check-fourstate-bad` |
+| flat timing across the hierarchy in sta, SS and FF, func and shift | `check-flat` | `check-flat-bad` |
+| static drop per tile instance, the top's plus the tile's, at 1.25 times | `check-ir` | `check-ir-bad` |
 
 ## Open items
 
@@ -73,12 +95,14 @@ signoff/pending lists every known miss with its figure. The main ones now:
 
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
-- The tile routes with zero router violations and misses setup at SS by 36.5 ps
-  after extraction. Its GDS and hand-off views have not been written yet. The top has not been taken past placement, and power, IR drop and the
-  full sign-off run have not been run at either level.
-- The top was placed with a placeholder view of the placed tile, not the routed
-  tile's views.
-- The counterexamples of the ordering models are written out in
-  doc/ordering_model.rst but are not yet directed runs of the testbench, and a few
-  mutant survivors in the tile's pick and window logic still want sharper tests.
-- Coverage is not in CI yet. Mutants run in CI at both levels.
+- The routed tile of route-2 misses setup by 8.5 ps at SS, slew at 33 pins, clock slew
+  at TT (66.6 ps) and its drop share (0.465%). The stages now carry a fix for each, but
+  the rebuild with them (release-1) lost 174 ps of setup at global route after hold
+  repair and did not finish in time; it is the next run to mend.
+- The top was built on route-2's tile views. Its sign-off misses are listed in
+  runs/top_signoff_1.rst and signoff/pending.
+- `make signoff` has not completed from a clean checkout, so runs/signoff.csv has no
+  rows and the sign-off command's record check fails.
+- Two top-level mutants survive: bit 23 of the FLUSHES counter, which needs 2^23
+  flushes, and a window compare in the first tile that its tied segment number makes
+  constant.

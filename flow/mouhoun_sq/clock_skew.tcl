@@ -77,11 +77,11 @@ proc clock_parent {inst} {
   expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
 }
 
-# Where a clock gate lies up to two levels above the leaf, the gate moves, so
+# Where a clock gate lies up to four levels above the leaf, the gate moves, so
 # that its buffers keep their own drive. Otherwise the leaf moves.
 proc node_to_move {leaf} {
   set node $leaf
-  foreach level {1 2} {
+  foreach level {1 2 3 4} {
     set node [clock_parent $node]
     if {$node eq "NULL"} break
     if {[string match ICG* [[$node getMaster] getName]]} {
@@ -105,7 +105,7 @@ proc move_up {node} {
 
 set registers [port_registers]
 set target 25.0
-foreach round {1 2 3 4 5} {
+foreach round {1 2 3 4 5 6 7 8} {
   set moved [dict create]
   foreach clock {clk axi_clk} {
     foreach leaf [late_leaves $clock $registers $target] {

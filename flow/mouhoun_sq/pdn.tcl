@@ -48,7 +48,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 cuts of these stacks stand 34 nm apart, where the deck wants
+# 45 (27,597 markers on the first routed top).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default V8 array breaks the deck's spacing, so its cuts are spread.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -88,10 +88,10 @@ synthesis is far off 22,000 cells, that is outside the window that fits the foot
 ========================================  ===================  =================
 Figure                                    Plan (estimate)      Measured
 ========================================  ===================  =================
-first synthesis of ``sq_tile``, cells     22,000               not yet measured
-first synthesis of ``sq_tile``, flops     2,700                not yet measured
-first synthesis of ``mouhoun_sq``, cells  14,000 of its own    not yet measured
-first synthesis of ``mouhoun_sq``, flops  3,000 to 3,300       not yet measured
+first synthesis of ``sq_tile``, cells     22,000               22,399
+first synthesis of ``sq_tile``, flops     2,700                2,684
+first synthesis of ``mouhoun_sq``, cells  14,000 of its own    21,460
+first synthesis of ``mouhoun_sq``, flops  3,000 to 3,300       3,647
 ========================================  ===================  =================
 
 Floorplan

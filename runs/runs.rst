@@ -15,4 +15,8 @@ trial-3     mouhoun_sq  global rt.   -85.5     -940      --        0         -- 
 trial-4     mouhoun_sq  placement    -5.0      -8.5      +29.7     --        --     3,474        trial_netlist
 route-1     sq_tile     global rt.   +59.5     0         +9.3 FF   0         --     --           tile_route
 route-1     sq_tile     det. route   -36.5     -450.6    +4.1 FF   --        0      3,338        tile_route
+route-2     sq_tile     global rt.   -1.2      -1.2      +9.9 FF   0         --     --           tile_signoff_1
+route-2     sq_tile     sign-off     -8.5      -11.7     +3.9      --        pass   3,321        tile_signoff_1
+top-1       mouhoun_sq  det. route   +39.8     0         +3.1 FF   0         0      --           top_clock_tree
+top-1       mouhoun_sq  sign-off     +18.6     0         -2.1      --        fail   3,961        top_clock_tree
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -59,6 +59,40 @@ from the mean at global route and 63.9 ps after extraction, against 58.8. The tr
 top routed with zero router violations, setup +39.8 ps at SS and hold +3.1 ps at FF in
 the flow.
 
+Sign-off of the trial top
+-------------------------
+
+The routed trial top (top-1, built on route-2's tile views) ran through the whole
+sign-off command and gave SIGNOFF FAIL with 20 checks passed. Bench, coverage,
+mutants (28 of 30), gate-level runs, crossings, LVS, electrical and the macros passed.
+The misses, and what each led to:
+
+==============  ===============================================  ==========================================
+Check           Reported                                         Cause and fix
+==============  ===============================================  ==========================================
+structure       ``scan_out[64]`` with two drivers                synthesis gave each scan output's tie to
+                                                                 tile segment-number bits, under the port's
+                                                                 name; the placement stage renames the tie
+equiv, rtl      12 and 20 tile segment inputs differ             the same tie; the rtl check also left the
+                                                                 load 1 and 2 hit outputs unmatched
+routing         8 shorts of the edge rails to tile obstructions  rows now stop a row pair short of each tile
+ir              78.7% (VDD) at one spine row, 7.4% (VSS)         the same rails, cut off their vias; 14 mV
+                                                                 elsewhere in the spine
+drc             27,597 V6 spacing markers in the grid stacks     the M2 to M7 stacks get a 78 nm cut pitch
+slack           hold -2.1 ps on ``st1_addr[19]`` at FF           the ECO now mends slack under 5 ps
+clocks          port registers 63.9 ps from the mean at SS       the port-register script
+levels          the tile's run says FAIL                         the tile's own misses
+record          no row in runs/signoff.csv                       ``make signoff`` records it
+==============  ===============================================  ==========================================
+
+The top's power in the workload is 71.2 mW at TT, 50.2 mW of it in the eight tiles
+(6.27 mW each), within the plan's estimate of 40 to 80 mW. Over 12 VDD bumps that is
+5.9 mA a bump, and 7.4 mA at 1.25 times, against the 12 mA that the grid was sized
+for. Flat timing of this top found hold on tile outputs 8 to 13 ps short at FF, where
+the top with the tiles' views read +10 ps; the top's flow now derates the tiles' early
+arcs by a further 10% for hold repair. The drop at each tile instance, the top's plus
+the tile's at 1.25 times the workload, was 1.89% at worst (VDD), against 3%.
+
 Scan output ties
 ----------------
 
@@ -68,4 +102,7 @@ Synthesis had given each scan output's tie to tile segment-number bits too, unde
 the port's name, so after stitching the netlist read those nets as the ports. The
 placement stage now renames such a tie before its port moves to the chain.
 
-Not run here: the sign-off command on a top built from the routed tile's views.
+The gate-level runs of the bench passed on that netlist all the same. Why no run saw
+the wrong segment numbers was not looked into.
+
+Not run here: the sign-off command on a top with the fixes above (top-2 follows).

@@ -244,17 +244,49 @@ if {$level eq "mouhoun_sq"} {
 # No signal wire above the level's top routing layer.
 set top_layer [expr {$level eq "sq_tile" ? "M6" : "M7"}]
 set limit [[$tech findLayer $top_layer] getRoutingLevel]
-set above 0
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-      incr above
-      break
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# The database's wires cannot be walked from Tcl, so a routed database is read
+# through the DEF that the finish stage writes beside it.
+set above 0
+if {$routed} {
+  set def_file "[file rootname $::env(ODB)].def"
+  if {![file exists $def_file]} {
+    error "routed database without its DEF: $def_file"
+  }
+  set high_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
+      lappend high_layers [$layer getName]
     }
+  }
+  set def [open $def_file]
+  set in_nets 0
+  set net_above 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      if {[regexp {^\s*-\s} $line]} {
+        set net_above 0
+      }
+      if {!$net_above && [regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer] && $layer in $high_layers} {
+        set net_above 1
+        incr above
+      }
+    }
+  }
+  close $def
+  if {!$in_nets} {
+    error "no NETS section in $def_file"
   }
 }
 result routing_layers [expr {$above == 0}] "$above signal nets above $top_layer"
@@ -268,6 +300,7 @@ foreach inst [$block getInsts] {
   }
 }
 # The next SI on a net, through the buffers that repair may have put in between.
+# Hold repair strings up to eight of them on a routed chain.
 proc next_scan_input {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
@@ -325,9 +358,9 @@ foreach bterm [$block getBTerms] {
   set length 0
   set ends ""
   while {$net ne "NULL"} {
-    set next [next_scan_input $net 4]
+    set next [next_scan_input $net 16]
     if {$next eq "NULL"} {
-      set ends [scan_output_port $net 4]
+      set ends [scan_output_port $net 16]
       break
     }
     if {[dict exists $seen [$next getName]]} {

@@ -74,9 +74,21 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route \
-  -output_drc $build/reports/8_eco.drc.rpt \
-  -verbose 1
+# The router can stop on a pin of a net that the ECO did not touch (DRT-1231,
+# no access point), as it did on the top's first hold ECO. Every signal net
+# then loses its wires and is routed again on the guides.
+set route_args [list -output_drc $build/reports/8_eco.drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+}
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
                   FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it, a
 every fault that a case showed is listed below with the fix now in the specification.
 Rows 16 to 19 come from a second review of the plan, and each of those faults was
 confirmed. Tests are runs of the top-level testbench, which passed on the RTL at the
-commit that added it. A row marked planned has not run yet.
+commit that added it.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,9 @@ commit that added it. A row marked planned has not run yet.
      - serious
      - S4 registers the east half's pick at the middle of the spine and each west
        column's pair pick, and S5 merges them (plan, section Split pick).
-     - placed timing of the split pick (runs, trial netlist); routed timing planned
+     - placed timing of the split pick (runs, trial netlist); routed, the worst
+       S3 to S4 path has +273 ps and the worst S4 to S5 path +171 ps at SS (runs,
+       sign-off of the routed top)
    * - 8
      - 80 mW at 0.7 V over 12 VDD bumps is 9.5 mA a bump, not 5 mA, and the top's
        drop of 2.2 to 2.9% exceeds its share of 1.8%.
@@ -75,7 +77,9 @@ commit that added it. A row marked planned has not run yet.
      - M8, M9 and the V7 and V8 arrays are sized for 12 mA a bump, and the 2.4% is
        shared as 0.4% in the tile and 2.0% in the top (plan, section Power grid and
        bumps).
-     - planned: first sign-off power and drop (runs/), with the per-instance sum
+     - sign-off of the routed top: 71.4 mW at TT, 6.0 mA a VDD bump, top drop
+       1.07% and tile drop 0.465% (over its 0.4% share, open); the per-instance sum
+       at 1.25 times was 1.89% on the trial top (runs, sign-off of the routed top)
    * - 9
      - With head 0 and tail 126, two allocations in each of two cycles on one reading
        of ``st_free`` overwrite entries 0 and 1.
@@ -119,7 +123,9 @@ commit that added it. A row marked planned has not run yet.
      - minor
      - ``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` times it
        against ``scan_clk`` (plan, section Clocks and modes).
-     - planned: sign-off timing in func and shift
+     - sign-off timing in func and shift at SS and FF on both levels: no
+       ``scan_en`` path misses; shift's one miss is the 2.2 ps hold path that func
+       shares (runs, sign-off of the routed top)
    * - 15
      - Twenty entries a tile need a 9-bit pointer and about 26,000 cells, which do not
        fit the footprint at 52%, and fewer than 16 give fewer than 128 stores.
@@ -167,4 +173,6 @@ commit that added it. A row marked planned has not run yet.
      - minor
      - The top has 10 chains of its own, so the block has 74 scan ports each way
        (interface specification, section Clocks and resets).
-     - planned: target check of the placed top (scan chains)
+     - target check of the routed top: 10 chains of its own, longest 365 flops, and
+       scan shift simulation through all 74 chains (runs, sign-off of the routed
+       top)

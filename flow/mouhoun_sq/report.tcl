@@ -5,18 +5,27 @@ if {[info exists ::env(TILE_VIEWS)]} {
   set tile_views $::env(TILE_VIEWS)
 }
 
-read_db build/mouhoun_sq/5_place.odb
+# The placed database by default; the final one, with its parasitics, when
+# REPORT_STAGE is final.
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "5_place"}]
+read_db build/mouhoun_sq/$stage.odb
 read_kit_liberty SS
 read_liberty $tile_views/sq_tile_SS.lib
 set_kit_rules
 set_routing_layers -signal M2-M7 -clock M4-M7
+if {$stage eq "final"} {
+  read_spef build/mouhoun_sq/final.spef
+  set ::clock_tree_built 1
+}
 read_sdc flow/mouhoun_sq/mouhoun_sq.sdc
-estimate_parasitics -placement
+if {$stage ne "final"} {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir build/mouhoun_sq/reports
-set report build/mouhoun_sq/reports/5_place
+set report build/mouhoun_sq/reports/$stage
 
 # SLACK
 report_worst_slack -max > $report.slack.rpt
@@ -101,4 +110,4 @@ puts [exec cat $report.slack.rpt]
 # Without the supply nets, which would cover the cells, and at a resolution
 # fine enough for the spine's cells to be drawn.
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  build/mouhoun_sq/5_place.png
+  build/mouhoun_sq/$stage.png

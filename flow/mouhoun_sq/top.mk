@@ -131,3 +131,8 @@ $(TOP_VIEWS)/mouhoun_sq.v: $(TOP)/final.odb
 $(TOP_VIEWS)/mouhoun_sq.spef: $(TOP)/final.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/final.spef $@
+
+# The same report on the final database with its parasitics.
+.PHONY: top-report-final
+top-report-final: $(TOP)/final.odb
+	REPORT_STAGE=final $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl 2>&1 | tee $(TOP)/logs/9_report.log

@@ -7,19 +7,21 @@ retires, flushes and drains entries, picks across the segments and merges each r
 and holds an AXI4-Lite port for control, entry readout and event counters. The target
 is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed segment tile](runs/sq_tile_routed.png)
+![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed segment tile (103.7 x 51.8 um, M6 bands left open for the
-top) from run route-2, recorded in runs/tile_signoff_1.rst. The design is **not signed
-off**. Both levels have been routed to GDS and run through the whole sign-off command,
-which fails at both; every miss is listed in signoff/pending. RTL freeze has not been
-declared.
+The picture is the routed top (440 x 165 um) from run top-2, with the eight tiles in
+two rows and the spine between them, recorded in runs/top_signoff_1.rst; the routed
+tile is in runs/sq_tile_routed.png. The design is **not signed off**. Both levels have
+been routed to GDS and run through the sign-off command, which fails at both: the tile
+on setup (-8.5 ps), slew, clock slew and its drop share, the top on one hold path
+(-2.2 ps) and on the tile's result. Every miss is listed in signoff/pending. RTL freeze
+has not been declared.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 5% OCV | tile -8.5 ps setup at SS, +3.9 ps hold (sign-off); top see runs/top_signoff_1.rst | route-2 (8c5ec4b stages), top-2 |
+| core clock | 1.176 ns at SS, 5% OCV | tile -8.5 ps setup at SS, +3.9 ps hold; top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | route-2 (8c5ec4b stages), top-2 (8aac04a) |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
@@ -27,11 +29,14 @@ declared.
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| clock slew | 60 ps at TT | tile 66.6 ps (open); fixed in the stages, not yet re-run | route-2 |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.465% (open); top see runs/top_signoff_1.rst | route-2, top-2 |
+| clock slew | 60 ps at TT | tile 66.6 ps (open; fixed in the stages, not yet re-run); top 45.1 ps | route-2, top-2 |
+| port registers | within 5% of the period of the mean arrival | tile 34.3 ps; top 36.1 ps | route-2, top-2 |
+| split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
+| power | 40 to 80 mW planned at TT | 71.4 mW in the workload, 6.0 mA a VDD bump | top-2 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.465% (open); top 1.07% | route-2, top-2 |
 | IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) on the trial top | project check-ir, top-1 |
-| SLVT share | at most 35% per level | tile 16.1% routed | route-2 |
-| scan chains | at most 400 flops | tile 8 chains, longest 336, all shift (check-scan); top 74 chains, longest 365 | check-scan on route-2 |
+| SLVT share | at most 35% per level | tile 16.1%, top 17.8% of cells, routed | route-2, top-2 |
+| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan on route-2 and top-2 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | route-2, top-2 |
 
 Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
@@ -99,8 +104,11 @@ signoff/pending lists every known miss with its figure. The main ones now:
   at TT (66.6 ps) and its drop share (0.465%). The stages now carry a fix for each, but
   the rebuild with them (release-1) lost 174 ps of setup at global route after hold
   repair and did not finish in time; it is the next run to mend.
-- The top was built on route-2's tile views. Its sign-off misses are listed in
-  runs/top_signoff_1.rst and signoff/pending.
+- The top was built on route-2's tile views, and its ECO's fast-corner session
+  stopped (DRT-1231), which left one hold path at -2.2 ps. Flat timing across the
+  hierarchy still fails on the tile's setup and on hold at tile outputs.
+- The mutants and DRC of the top ran on top-1 and top-2 as given in the records, not
+  in one full run.
 - `make signoff` has not completed from a clean checkout, so runs/signoff.csv has no
   rows and the sign-off command's record check fails.
 - Two top-level mutants survive: bit 23 of the FLUSHES counter, which needs 2^23

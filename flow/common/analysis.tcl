@@ -88,6 +88,30 @@ proc corner_worst_slack {corners side} {
   return $worst
 }
 
+# PORT REGISTERS
+# Registers on paths from the inputs other than the clock and scan enable, and
+# on paths to the outputs, by full instance name.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  return $registers
+}
+
 # CLOCK TREE FIGURES
 # Latency and skew over the registers at each corner, and the registers on
 # port paths held to the mean arrival as sign-off holds them: within 5% of the
@@ -101,21 +125,7 @@ proc report_clock_tree {clock corners} {
     return
   }
 
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni {clk scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set port_registers [dict create]
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[$pin is_top_level_port]} continue
-    dict set port_registers [get_name [$pin instance]] 1
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[$pin is_top_level_port]} continue
-    dict set port_registers [get_name [$pin instance]] 1
-  }
+  set port_registers [port_registers]
 
   set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
   set bar [expr {max(0.05 * $period, 30.0)}]
@@ -129,7 +139,7 @@ proc report_clock_tree {clock corners} {
     dict for {pin times} $pins {
       set latency [sta::time_sta_ui [dict get $times $corner]]
       lappend latencies $latency
-      if {![dict exists $port_registers [get_name [$pin instance]]]} continue
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
       incr counted
       set off [expr {abs($latency - $mean)}]
       if {$off > $bar} {

@@ -17,27 +17,6 @@ estimate_parasitics -placement
 # buffer that clocks a late port register is moved up one level, onto the
 # input net of the buffer that drove it, which takes that buffer's delay off
 # its registers.
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni {clk scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set registers [dict create]
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-      dict set registers [get_full_name [$pin instance]] 1
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-      dict set registers [get_full_name [$pin instance]] 1
-    }
-  }
-  return $registers
-}
-
 proc late_leaves {clock registers target} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [sta::time_sta_ui [dict get $means SS]]

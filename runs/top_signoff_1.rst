@@ -47,8 +47,20 @@ bumps and 7.4 mA at 1.25 times, within the 40 to 80 mW that the plan estimated a
 12 mA that the grid carries.
 
 The project's own checks on top-2: scan shift through all 74 chains passed, the target
-check passed at both levels (top chains 10, longest 365), and the flat timing and
-drop per instance are given in the README.
+check passed at both levels (top chains 10, longest 365), and the drop per tile
+instance was 1.89% at worst (VDD, 1.25 times the workload). Flat timing failed::
+
+  flat SS func setup wns -8.5 tns -93.9 hold wns -12.5 tns -27.2
+  flat SS func crossing setup wns 46.6 hold wns 21.7
+  flat FF func setup wns 248.9 tns 0.0 hold wns -8.7 tns -20.2
+  flat FF func crossing setup wns 429.2 hold wns -2.6
+  flat SS shift setup wns 4660.7 tns 0.0 hold wns -28.7 tns -200.7
+
+The early derate on the tiles' arcs took hold across the tile boundary at FF from
+-13.3 ps (top-1) to -2.6 ps. The setup miss is the tile's own. The hold misses from
+``scan_in`` and AXI inputs are timed in the flat run from a mean clock arrival that
+includes the tiles' registers, so they are not the ports' budgets as the top's
+sign-off times them; the flat check does not yet separate the two.
 
 Not run on top-2: mutants (run on the same RTL in top-1), the record, and a tile
 rebuilt with the tile's fixes.

@@ -34,7 +34,8 @@ has not been declared.
 | split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
 | power | 40 to 80 mW planned at TT | 71.4 mW in the workload, 6.0 mA a VDD bump | top-2 |
 | static IR drop, own share | tile 0.4%, top 2.0% | tile 0.465% (open); top 1.07% | route-2, top-2 |
-| IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) on the trial top | project check-ir, top-1 |
+| IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) | project check-ir, top-2 |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | fails: -8.5 ps setup inside the tiles at SS; hold across the tile boundary +21.7 ps at SS, -2.6 ps at FF; hold on port inputs to -28.7 ps (timed from a mean that includes the tiles' registers, so not the ports' budgets) | project check-flat, route-2 with top-2 |
 | SLVT share | at most 35% per level | tile 16.1%, top 17.8% of cells, routed | route-2, top-2 |
 | scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan on route-2 and top-2 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | route-2, top-2 |

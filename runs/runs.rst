@@ -21,6 +21,6 @@ top-1       mouhoun_sq  det. route   +39.8     0         +3.1 FF   0         0  
 top-1       mouhoun_sq  sign-off     +18.6     0         -2.1      --        fail   3,961        top_clock_tree
 top-2       mouhoun_sq  global rt.   +25.8     0         +9.9 FF   0         --     --           top_signoff_1
 top-2       mouhoun_sq  det. route   +33.2     0         +12.8     --        0      --           top_signoff_1
-top-2       mouhoun_sq  sign-off     +33.2     0         -2.2      --        --     4,013        top_signoff_1
+top-2       mouhoun_sq  sign-off     +33.2     0         -2.2      --        pass   4,013        top_signoff_1
 release-1   sq_tile     global rt.   -156.8    -2,783    -34.7 FF  0         --     --           tile_signoff_1
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

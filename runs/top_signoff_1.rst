@@ -9,7 +9,8 @@ DRC in another. The mutants had run on the same RTL in top-1 (28 of 30 caught, 2
 had not touched, so top-2 was finished from the routed database without it; the ECO
 now routes every signal net again when that happens.
 
-The run gave SIGNOFF FAIL with 25 checks passed. Structure, equivalence, the RTL
+The run gave SIGNOFF FAIL with 25 checks passed, and DRC passed on its own (150 of
+the die's 748 windows, as the command samples them). Structure, equivalence, the RTL
 check, routing, the drop, clocks, LVS, gate-level runs and the macros now pass::
 
   FAIL  slack   hold/func/FF: -0.002175 ns, u_load_path/g_s1[0].age[5]$_DFF_P_/QN to
@@ -26,7 +27,7 @@ hold WNS at FF (sign-off)           -2.1 ps        -2.2 ps
 port registers from mean, SS        73.6 ps        36.1 ps
 clock slew at TT                    47.1 ps        45.1 ps
 static drop, VDD                    78.7%          1.07%
-DRC markers judged                  27,597 (V6)    see below
+DRC markers judged                  27,597 (V6)    0
 power at TT, workload               71.2 mW        71.4 mW
 cell area of the top                3,961 um2      4,013 um2
 ==================================  =============  =============

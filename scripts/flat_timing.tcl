@@ -63,18 +63,6 @@ proc drives_load {name} {
   return 0
 }
 
-proc worst_path {side} {
-  set worst ""
-  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
-    if {$worst eq "" || [$end slack] < [$worst slack]} {
-      set worst $end
-    }
-  }
-  set start [[[$worst path] start_path] pin]
-  return [format "%.1f from %s to %s" [sta::time_sta_ui [$worst slack]] [get_full_name $start] \
-    [get_full_name [$worst pin]]]
-}
-
 # INPUTS
 # FLAT_TOP_SPEF=none times the tiles' parasitics under a top without its
 # own, to try the linking before the top is routed. Such a run never passes.
@@ -249,11 +237,62 @@ if {$crossing_setup > 1e20 || $crossing_hold > 1e20} {
   problem "no timed path crosses a tile boundary"
 }
 
-if {$setup_wns < 0} {
-  problem "setup [worst_path max]"
+# REGISTER AND PORT PATHS
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival of every register that the run sees. In this run that includes the
+# tiles' 21,000 registers, so the reference is a tile register and not the
+# top's own, and the ports are timed against a different edge than their
+# budgets name. Paths from an input port or to an output port are therefore
+# reported here but judged by the top's sign-off run (slack at SS and FF in
+# both modes, with the tiles' views); the verdict of this run rests on paths
+# from register to register, the tiles' insides and their boundary included.
+# Each search's paths are read out before the next search, which frees them.
+# Paths to the output ports come from the register search; input ports have
+# a search of their own.
+proc path_text {end} {
+  set start [[[$end path] start_path] pin]
+  return [format "%.1f from %s to %s" [sta::time_sta_ui [$end slack]] [get_full_name $start] \
+    [get_full_name [$end pin]]]
 }
-if {$hold_wns < 0} {
-  problem "hold [worst_path min]"
+proc keep_worst {name end} {
+  upvar $name worst
+  set slack [sta::time_sta_ui [$end slack]]
+  if {![llength $worst] || $slack < [lindex $worst 0]} {
+    set worst [list $slack [path_text $end]]
+  }
+}
+proc worst_paths {side} {
+  set register {}
+  set port {}
+  set count [expr {[llength [all_outputs]] + 10}]
+  foreach end [find_timing_paths -from [all_registers -clock_pins] -path_delay $side \
+                 -group_path_count $count -sort_by_slack] {
+    if {[[$end pin] is_top_level_port]} {
+      keep_worst port $end
+    } else {
+      keep_worst register $end
+    }
+  }
+  foreach end [find_timing_paths -from [all_inputs] -path_delay $side -group_path_count 1 -sort_by_slack] {
+    keep_worst port $end
+  }
+  return [list $register $port]
+}
+foreach {check side} {setup max hold min} {
+  lassign [worst_paths $side] register port
+  if {![llength $register]} {
+    problem "no $check paths from register to register"
+  } else {
+    lassign $register wns text
+    puts [format "%s register %s wns %.1f at %s" $run $check $wns $text]
+    if {$wns < 0} {
+      problem "register $check $text"
+    }
+  }
+  if {[llength $port]} {
+    lassign $port wns text
+    puts [format "%s port %s wns %.1f at %s (judged by the top's sign-off run)" $run $check $wns $text]
+  }
 }
 if {[llength $problems]} {
   puts "$run: FAIL"

@@ -37,35 +37,40 @@ estimate_parasitics -global_routing
 puts "global route, before repair"
 report_corner_slack $corners
 
+# Repair runs inside an incremental global route, so that each net it
+# changes is routed again before it is timed. Repaired outside it, the new
+# nets had no route: the repair read setup at +26 ps and the route after it
+# -174 ps, and the incremental route after legalization took 45 minutes to
+# two hours a round. So the legalized design is routed again whole, in 2.5
+# to 6 minutes on the tile. A second repair after that route stayed at its
+# first step for over seven minutes, so there is one repair; what the new
+# route loses (-25 ps of setup on a trial tile) is left to the ECO stage on
+# the extracted route.
 # Extraction read slews up to 390 ps on nets that repair had left just under
-# the 320 ps limit, so repair keeps a fifth in hand.
-repair_design -slew_margin 20 -cap_margin 20
+# the 320 ps limit, so repair keeps a fifth in hand. The setup margin covers
+# the part of the loss from global route to extraction that the capacitance
+# scale leaves.
+proc now {} {
+  clock format [clock seconds] -format %H:%M:%S
+}
+puts "repair from [now]"
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-
-# The setup margin covers the part of the loss from global route to extraction
-# that the capacitance scale leaves.
-estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+puts "global route, repaired before legalization"
+report_corner_slack $corners
 
-# Legalizing the hold buffers can move cells far enough to undo setup repair
-# (in one tile run, +26 ps became -174 ps on the reset's fanout), so setup is
-# repaired again on the new route while it misses.
-foreach round {1 2} {
-  estimate_parasitics -global_routing
-  if {[corner_worst_slack $corners max] >= 0.0} break
-  puts "global route, setup repair again (round $round)"
-  report_corner_slack $corners
-  repair_timing -setup -setup_margin 25 -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+detailed_placement
+puts "global route again from [now]"
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion} message]} {
+  write_db $build/7_grt_failed.odb
+  {*}$picture
+  error "global route after repair overflows: $message"
 }
+puts "global route again done at [now]"
 check_placement -verbose
 
 write_db $build/7_grt.odb

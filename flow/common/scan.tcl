@@ -80,6 +80,37 @@ proc serpentine {flops band northward} {
   concat {*}$ordered
 }
 
+# A chain visits the flops of one clock net (one clock gate's branch, or the
+# ungated registers) before those of the next, nets in order of their mean
+# row. Stitched by location alone, a chain crossed from one entry's gated
+# branch to another's at almost every stage, and the skew between branches
+# took 290 to 340 hold buffers on the scan inputs at global route.
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+proc chain_order {flops band northward} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_net_name $inst] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [flop_centre $inst] 1]
+    }
+    set mean [expr {$sum / [llength $members]}]
+    lappend keyed [list [expr {$northward ? $mean : -$mean}] $name $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] $band $northward]
+  }
+  return $order
+}
+
 proc connect_chain {chain in_port out_port} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm $in_port] getNet]
@@ -141,8 +172,8 @@ proc stitch_scan_chains {chains in_bus out_bus max_length} {
     set strip [lmap item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 1}]
     set half [expr {[llength $strip] / 2}]
     set order [concat \
-      [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
-      [serpentine [lrange $strip $half end] $band 0]]
+      [chain_order [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+      [chain_order [lrange $strip $half end] $band 0]]
     connect_chain $order "$in_bus\[$chain\]" "$out_bus\[$chain\]"
     puts "chain $chain: [llength $order] flops"
   }

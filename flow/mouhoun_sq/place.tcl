@@ -52,8 +52,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lmap item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 1}]
   set half [expr {[llength $strip] / 2}]
   set order [concat \
-    [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
-    [serpentine [lrange $strip $half end] $band 0]]
+    [chain_order [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+    [chain_order [lrange $strip $half end] $band 0]]
   set port [expr {$first_chain + $chain}]
   connect_chain $order "scan_in\[$port\]" "scan_out\[$port\]"
   puts "chain $port: [llength $order] flops"

@@ -364,9 +364,15 @@ Scan
   scan ports each way.
 * ``SDFHx1`` has only a ``QN`` output, so a chain inverts at every flop. The scan
   shift simulation expects the pattern inverted once per flop.
-* Chains are stitched after synthesis in placement order. Each tile chain is one
-  chain of the top, between a ``scan_in`` port and the ``scan_out`` port of the same
-  number.
+* Chains are stitched after global placement, by location. The flops are split by x
+  into strips of equal count, one chain a strip, and within each half strip a chain
+  visits the flops of one clock net (one clock gate's branch, or the ungated
+  registers) before those of the next. Stitched by location alone, a chain crossed
+  between the entries' gated branches at almost every stage, and the skew between
+  them took 1,678 hold buffers at the tile's clock tree stage and 298 at global
+  route; grouped by clock net, the same placement took 1,131 and 49.
+* Each tile chain is one chain of the top, between a ``scan_in`` port and the
+  ``scan_out`` port of the same number.
 
 Threshold voltages
 ------------------

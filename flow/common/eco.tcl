@@ -77,9 +77,14 @@ global_route -end_incremental
 # The router can stop on a pin of a net that the ECO did not touch (DRT-1231,
 # no access point), as it did on the top's first hold ECO. Every signal net
 # then loses its wires and is routed again on the guides.
+# ECO_FULL_ROUTE=1 takes that path at once, so that it can be tried.
 set route_args [list -output_drc $build/reports/8_eco.drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "ECO: detailed route stopped ($message), so every signal net is routed again"
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+if {$full_route || [catch {detailed_route {*}$route_args} message]} {
+  if {$full_route} {
+    set message "ECO_FULL_ROUTE=1"
+  }
+  puts "ECO: detailed route stopped or skipped ($message), so every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]

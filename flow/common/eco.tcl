@@ -48,7 +48,26 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+
+# Only new and resized cells are legalized: every other cell is locked where
+# it stands. Legalized freely, a tile ECO of 46 new cells and 11 resized ones
+# moved enough neighbours to put 1,547 nets on the detailed router, which
+# still had 29,000 violations after four rounds of 13 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {FIRM LOCKED COVER}} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst $status
+}
 detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+puts "ECO: [expr {[llength $locked] / 2}] cells held in place during legalization"
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires, and is routed

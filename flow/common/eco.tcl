@@ -36,10 +36,17 @@ if {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0} {
 }
 
 # PLACEMENT BEFORE THE ECO
+# A cell's footprint and place. The kit's L, R and SL flavours of a cell share
+# their layout apart from the threshold layers, so a swap between them keeps
+# every pin where it was and needs no new wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+  list $base {*}[$inst getLocation]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 
 # REPAIR
@@ -57,7 +64,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict get $before $name] ne [footprint $inst]} continue
   set status [$inst getPlacementStatus]
   if {$status in {FIRM LOCKED COVER}} continue
   $inst setPlacementStatus LOCKED
@@ -71,12 +78,14 @@ puts "ECO: [expr {[llength $locked] / 2}] cells held in place during legalizatio
 check_placement -verbose
 
 # Every net on a new, resized or moved cell loses its wires, and is routed
-# again from the incremental global route.
+# again from the incremental global route. A threshold swap keeps its wires,
+# since its pins stay where they were. Counted as changes, the tile's swaps
+# brought the nets to route again to 126, and the router still held 3,600
+# violations after ten rounds.
 set touched [dict create]
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

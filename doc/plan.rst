@@ -381,3 +381,23 @@ Synthesis maps to LVT, RVT and SLVT cells. Flops, clock buffers and port drivers
 are LVT, and SLVT is kept for the paths that need it. SLVT stays at most 35% of the
 cells in the tile and, separately, of the top's cells outside the tiles. A project
 script counts it on the routed design of each level.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit fa2d1bd, the last commit that changed ``rtl/``. The
+runs of the first full pass (route-2, top-1, top-2, release-1 and release-2 in
+runs/runs.rst) called for no change to the RTL:
+
+* The bench, coverage, mutants and gate-level runs pass at both levels, and no run
+  showed a functional fault.
+* The tile's setup-critical paths, from the registered tile reset and from the load
+  address registers into ``cand_data``, were mended by timing repair in every run at
+  global route (+25.8 ps in release-2); what routing takes back afterwards is for the
+  global route and ECO stages.
+* The other misses lie in the physical flow (clock slew after routing, slew on
+  extraction, the strap pattern's drop, the ECO's detailed route) or in the tile's
+  utilization, which the 128-store requirement fixes.
+
+A later RTL change needs its reason from a report, a review finding or a failing
+test, named in its commit message.

@@ -22,5 +22,10 @@ top-1       mouhoun_sq  sign-off     +18.6     0         -2.1      --        fai
 top-2       mouhoun_sq  global rt.   +25.8     0         +9.9 FF   0         --     --           top_signoff_1
 top-2       mouhoun_sq  det. route   +33.2     0         +12.8     --        0      --           top_signoff_1
 top-2       mouhoun_sq  sign-off     +33.2     0         -2.2      --        pass   4,013        top_signoff_1
-release-1   sq_tile     global rt.   -156.8    -2,783    -34.7 FF  0         --     --           tile_signoff_1
+release-1   sq_tile     global rt.   -174.1    -2,605    -34.3 FF  0         --     --           tile_global_route
+grt-b       sq_tile     global rt.   -52.8     -637      -10.6 FF  0         --     --           tile_global_route
+grt-d       sq_tile     global rt.   -25.1     -248      +4.1 FF   0         --     3,328        tile_global_route
+release-2   sq_tile     global rt.   -25.1     -248      +4.1 FF   0         --     3,328        release_2
+release-2   sq_tile     det. route   -36.4     -584      +3.7 FF   --        0      3,328        release_2
+release-2   sq_tile     sign-off     -36.4     -584      +3.7      --        pass   3,306        release_2
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -81,7 +81,7 @@ check_placement -verbose
 # again from the incremental global route. A threshold swap keeps its wires,
 # since its pins stay where they were. Counted as changes, the tile's swaps
 # brought the nets to route again to 126, and the router still held 3,600
-# violations after ten rounds.
+# violations after nine rounds.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]

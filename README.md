@@ -11,17 +11,23 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The picture is the routed top (440 x 165 um) from run top-2, with the eight tiles in
 two rows and the spine between them, recorded in runs/top_signoff_1.rst; the routed
-tile is in runs/sq_tile_routed.png. The design is **not signed off**. Both levels have
-been routed to GDS and run through the sign-off command, which fails at both: the tile
-on setup (-8.5 ps), slew, clock slew and its drop share, the top on one hold path
-(-2.2 ps) and on the tile's result. Every miss is listed in signoff/pending. RTL freeze
-has not been declared.
+tile of release-2 is in runs/sq_tile_routed.png. The design is **not signed off**.
+Both levels have been routed to GDS and run through the sign-off command, which fails
+at both: the tile (release-2, routed, without its ECO) on setup (-36.4 ps) and slew,
+the top (top-2, on route-2's tile) on one hold path (-2.2 ps) and on the tile's
+result. No `make signoff` has yet completed from a clean checkout. Every miss is
+listed in signoff/pending.
+
+**RTL freeze** is declared at commit fa2d1bd, the last commit that changed rtl/. The
+runs of the first full pass called for no RTL change (doc/plan.rst, section RTL
+freeze); a later change needs its reason from a report, a review finding or a failing
+test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 5% OCV | tile -8.5 ps setup at SS, +3.9 ps hold; top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | route-2 (8c5ec4b stages), top-2 (8aac04a) |
+| core clock | 1.176 ns at SS, 5% OCV | tile -36.4 ps setup at SS, +3.7 ps hold, routed without its ECO (route-2: -8.5 ps); top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | release-2 (6a27b50), route-2 (8c5ec4b stages), top-2 (8aac04a) |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
@@ -29,16 +35,16 @@ has not been declared.
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| clock slew | 60 ps at TT | tile 66.6 ps (open; fixed in the stages, not yet re-run); top 45.1 ps | route-2, top-2 |
-| port registers | within 5% of the period of the mean arrival | tile 34.3 ps; top 36.1 ps | route-2, top-2 |
+| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 45.1 ps | release-2, top-2 |
+| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 36.1 ps | release-2, top-2 |
 | split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
 | power | 40 to 80 mW planned at TT | 71.4 mW in the workload, 6.0 mA a VDD bump | top-2 |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.465% (open); top 1.07% | route-2, top-2 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-2, top-2 |
 | IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) | project check-ir, top-2 |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | fails: -8.5 ps setup inside the tiles at SS; hold across the tile boundary +21.7 ps at SS, -2.6 ps at FF; hold on port inputs to -28.7 ps (timed from a mean that includes the tiles' registers, so not the ports' budgets) | project check-flat, route-2 with top-2 |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | fails: -8.5 ps setup inside the tiles at SS; -4.6 ps hold at FF on the top's own path; hold across the tile boundary +21.7 ps at SS, -2.6 ps at FF. Port paths, timed from a reference register inside a tile, are reported and left to the top's sign-off | project check-flat, route-2 with top-2 |
 | SLVT share | at most 35% per level | tile 16.1%, top 17.8% of cells, routed | route-2, top-2 |
 | scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan on route-2 and top-2 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | route-2, top-2 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | release-2 (tile without its ECO), top-2 |
 
 Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
 table of runs.
@@ -92,7 +98,7 @@ The project's own checks, each with a bad-input target that must fail:
 | floorplan and scan targets (utilization, SLVT share, channels, keep-outs, pin sides, orientation, layers, chains) | `targets-sq_tile`, `targets-mouhoun_sq` (and in CI) | a tile pin moved north |
 | scan shift through every chain on the final netlists | `check-scan-sq_tile`, `check-scan-mouhoun_sq` | `check-scan-bad` |
 | four-state simulation, no control output unknown after reset | `check-fourstate` | `check-fourstate-bad` |
-| flat timing across the hierarchy in sta, SS and FF, func and shift | `check-flat` | `check-flat-bad` |
+| flat timing across the hierarchy in sta, SS and FF, func and shift; judged on register-to-register paths, port paths reported apart | `check-flat` | `check-flat-bad` |
 | static drop per tile instance, the top's plus the tile's, at 1.25 times | `check-ir` | `check-ir-bad` |
 
 ## Open items
@@ -101,13 +107,19 @@ signoff/pending lists every known miss with its figure. The main ones now:
 
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
-- The routed tile of route-2 misses setup by 8.5 ps at SS, slew at 33 pins, clock slew
-  at TT (66.6 ps) and its drop share (0.465%). The stages now carry a fix for each, but
-  the rebuild with them (release-1) lost 174 ps of setup at global route after hold
-  repair and did not finish in time; it is the next run to mend.
+- The tile's ECO does not finish: in release-2 its detailed route of 102 changed nets
+  began with 12,899 violations, shorts among nets it had not touched among them, and
+  still held 2,361 after 14 rounds (runs/release_2.rst). Without it the routed tile
+  misses setup by 36.4 ps at SS and slew at 86 pins; clock slew (58.4 ps) and the drop
+  share (0.293%) now pass. The global route stage's new route after repair costs about
+  50 ps of setup (runs/tile_global_route.rst).
+- The ECO's answer to DRT-1231, every signal net routed again, completes (tried on
+  route-2's tile with `ECO_FULL_ROUTE=1`: 0 violations in 34 minutes at four threads)
+  but left setup at -83.2 ps against -8.5 ps before the ECO.
 - The top was built on route-2's tile views, and its ECO's fast-corner session
-  stopped (DRT-1231), which left one hold path at -2.2 ps. Flat timing across the
-  hierarchy still fails on the tile's setup and on hold at tile outputs.
+  stopped (DRT-1231), which left one hold path at -2.2 ps. It has not been rebuilt on
+  release-2's tile. Flat timing across the hierarchy still fails on the tile's setup
+  and the top's own hold path at FF.
 - The mutants and DRC of the top ran on top-1 and top-2 as given in the records, not
   in one full run.
 - `make signoff` has not completed from a clean checkout, so runs/signoff.csv has no

@@ -51,8 +51,13 @@ proc slack_met {corners margin} {
     $setup $hold $slews $caps]
   expr {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0}
 }
+# The router's database callbacks, which a swap calls, need an open
+# incremental route (without one the session crashes). The swapped nets keep
+# their wires, so the global router leaves them as they are.
 if {$setup < $margin} {
+  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 8 -repair_tns 100 -verbose
+  global_route -end_incremental
   puts "after threshold swaps"
   report_corner_slack $corners
   if {[slack_met $corners $margin]} {

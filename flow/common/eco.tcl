@@ -7,9 +7,6 @@ set corners [stage_corners]
 read_corners $corners
 set_kit_rules
 set_wire_rc -clock -layer M5
-# Nets that the repair changes are timed on the global route, with the same
-# capacitance scale as at that stage; every other net keeps its extraction.
-scale_layer_capacitance $scaled_layers 1.2 [lindex $corners 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set flow_scan_en_free 1
@@ -60,70 +57,43 @@ if {$setup < $margin} {
   global_route -end_incremental
   puts "after threshold swaps"
   report_corner_slack $corners
-  if {[slack_met $corners $margin]} {
-    puts "ECO: threshold swaps alone met the margins; the wires are kept"
-    write_db $build/8_eco.odb
-    exit
-  }
+  slack_met $corners $margin
 }
 
-# STEP 2: REPAIR AND ROUTE AGAIN
-# The global router leaves out every net that has wires, so an incremental
-# route opened on the routed database starts from an empty grid: the nets it
-# routes again ignore all the others. On release-2's tile that put 12,899
-# violations, shorts between untouched nets among them, on the detailed
-# router for 102 changed nets, and 2,361 were left after 14 rounds. And the
-# repair timed every changed net on wire-load models (EST-0027), so that
-# route-2's tile, routed again whole after such a repair, lost 75 ps.
-# So the wires go, the design is routed globally again as the global route
-# stage left it, and the repair runs inside an incremental route on that,
-# timing changed nets on their global routes and the rest on the extraction.
-# The detailed router then routes every net again on the guides.
-proc now {} {
-  clock format [clock seconds] -format %H:%M:%S
+# STEP 2: HOLD BUFFERS
+# Only a hold miss brings new cells. A detailed route of a few changed nets
+# settles (route-2's eleven went from 227 violations to none in four rounds),
+# but a larger one does not: release-2's 102 changed nets left 2,361
+# violations after 14 rounds. The global router leaves out every net that has
+# wires, so an incremental route opened on the routed database starts from an
+# empty grid, and the nets it routes again ignore all the others. Routing
+# every net again does not serve either: a fresh global route of release-2's
+# final placement, wires removed, was still in its overflow iterations after
+# 17 minutes (the global route stage had routed it in 6, after an earlier
+# route in the same session). So slew and capacitance misses are not mended
+# here; they stand in the stage's report and at sign-off.
+set hold [corner_worst_slack $corners min]
+if {$hold >= 0.0} {
+  puts "ECO: no hold miss, so no new cells; what is left:"
+  slack_met $corners $margin
+  write_db $build/8_eco.odb
+  exit
 }
+
 set block [ord::get_db_block]
-remove_fillers
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: wires of $destroyed nets removed; global route from [now]"
-set_global_routing_layer_adjustment $signal_layers 0.25
-pin_access
-if {[catch {global_route -congestion_iterations 100} message]} {
-  write_db $build/8_eco_failed.odb
-  error "ECO global route overflows: $message"
-}
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
-puts "global route done at [now]; extracted slack before repair"
-report_corner_slack $corners
-
-# Only new and resized cells are legalized: every other cell is locked where
-# it stands, so that the global routes and the timing of the untouched nets
-# hold. Legalized freely, a tile ECO of 46 new cells and 11 resized ones moved
-# enough neighbours to change 1,547 nets.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+
+# Only new cells are legalized: every other cell is locked where it stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
   set status [$inst getPlacementStatus]
   if {$status in {FIRM LOCKED COVER}} continue
   $inst setPlacementStatus LOCKED
@@ -135,18 +105,42 @@ foreach {inst status} $locked {
 }
 puts "ECO: [expr {[llength $locked] / 2}] cells held in place during legalization"
 check_placement -verbose
-global_route -end_incremental
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
+
+# Every net on a new cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
 }
-puts "repaired, changed nets on their global routes"
-report_corner_slack $corners
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-puts "detailed route from [now]"
-detailed_route -output_drc $build/reports/8_eco.drc.rpt -drc_report_iter_step 5 -verbose 1
-puts "detailed route done at [now]"
+# The router can stop on a pin of a net that the ECO did not touch (DRT-1231,
+# no access point), as it did on the top's first hold ECO. Every signal net
+# then loses its wires and is routed again on the guides.
+set route_args [list -output_drc $build/reports/8_eco.drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+}
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
                   FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -37,8 +37,13 @@ if {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0} {
 
 # STEP 1: THRESHOLD SWAPS
 # The kit's L, R and SL flavours of a cell share their layout apart from the
-# threshold layers, so a swap keeps every pin and wire where it was, and the
-# extraction stays valid. Setup is mended that way first.
+# threshold layers, so a swap keeps every pin where it was. But a swap in this
+# session also takes the wires off the cell's nets: the global router's
+# database callback removes them (release-3's first tile lost 39 nets so, and
+# sign-off found them open), and without an open incremental route the
+# callback crashes the session. So the swaps chosen here are made again on a
+# second copy of the routed database, which no router watches, and that copy
+# is written when nothing else needs mending.
 proc slack_met {corners margin} {
   set setup [corner_worst_slack $corners max]
   set hold [corner_worst_slack $corners min]
@@ -48,16 +53,52 @@ proc slack_met {corners margin} {
     $setup $hold $slews $caps]
   expr {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0}
 }
-# The router's database callbacks, which a swap calls, need an open
-# incremental route (without one the session crashes). The swapped nets keep
-# their wires, so the global router leaves them as they are.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
 if {$setup < $margin} {
-  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin 8 -repair_tns 100 -verbose
-  global_route -end_incremental
   puts "after threshold swaps"
   report_corner_slack $corners
   slack_met $corners $margin
+}
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master} {
+    lappend swaps $name $master
+  }
+}
+puts "ECO: [expr {[llength $swaps] / 2}] threshold swaps"
+
+proc write_swapped {input swaps output} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $input
+  set block [[$db getChip] getBlock]
+  foreach {name master} $swaps {
+    set inst [$block findInst $name]
+    set old [$inst getMaster]
+    set new [$db findMaster $master]
+    if {$new eq "NULL" || ![$inst swapMaster $new]} {
+      error "threshold swap of $name to $master failed"
+    }
+  }
+  # Every swapped cell keeps the wires of all its pins.
+  foreach {name master} $swaps {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] eq "NULL"} {
+        error "net [$net getName] of swapped cell $name has lost its wires"
+      }
+    }
+  }
+  odb::write_db $db $output
+  odb::dbDatabase_destroy $db
 }
 
 # STEP 2: HOLD BUFFERS
@@ -76,17 +117,17 @@ set hold [corner_worst_slack $corners min]
 if {$hold >= 0.0} {
   puts "ECO: no hold miss, so no new cells; what is left:"
   slack_met $corners $margin
-  write_db $build/8_eco.odb
+  write_swapped [stage_input $build/7_route.odb] $swaps $build/8_eco.odb
   exit
 }
 
-set block [ord::get_db_block]
+# Here the session's own database is changed and routed, and the nets that
+# the swaps left without wires are routed again with the rest.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin 8 -verbose
 
 # Only new cells are legalized: every other cell is locked where it stands.

@@ -28,4 +28,6 @@ grt-d       sq_tile     global rt.   -25.1     -248      +4.1 FF   0         -- 
 release-2   sq_tile     global rt.   -25.1     -248      +4.1 FF   0         --     3,328        release_2
 release-2   sq_tile     det. route   -36.4     -584      +3.7 FF   --        0      3,328        release_2
 release-2   sq_tile     sign-off     -36.4     -584      +3.7      --        pass   3,306        release_2
+release-3   sq_tile     ECO          +8.3      0         +3.7 FF   --        --     3,328        release_3
+release-3   sq_tile     sign-off     +8.3      0         +3.7      --        pass   3,306        release_3
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

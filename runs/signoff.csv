@@ -1,0 +1,20 @@
+name,figure,value
+sq_tile,bench_cycles,2100
+sq_tile,bench_drains_per_cycle,1
+sq_tile,bench_load_latency_max,5
+sq_tile,bench_searches_per_cycle,3
+sq_tile,bench_store_writes_per_cycle,1
+sq_tile,bench_workload_end_ns,1976.1
+sq_tile,bench_workload_start_ns,212.1
+sq_tile,cell_area_um2,3306.26
+sq_tile,core_area_um2,5218.94
+sq_tile,die_area_um2,5374.77
+sq_tile,excepted_endpoints,0
+sq_tile,exceptions,1
+sq_tile,hold_slack_ns,0.00369
+sq_tile,period_ns,1.176
+sq_tile,power_mw,6.27547
+sq_tile,setup_slack_ns,0.00827
+sq_tile,synth_cells,22399
+sq_tile,timed_endpoints,14290
+sq_tile,wire_length_um,258992

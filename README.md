@@ -27,7 +27,7 @@ test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 5% OCV | tile -36.4 ps setup at SS, +3.7 ps hold, routed without its ECO (route-2: -8.5 ps); top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | release-2 (6a27b50), route-2 (8c5ec4b stages), top-2 (8aac04a) |
+| core clock | 1.176 ns at SS, 5% OCV | tile +8.3 ps setup at SS, +3.7 ps hold (sign-off); top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | release-3 (tile), top-2 (8aac04a) |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
@@ -35,16 +35,16 @@ test.
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 45.1 ps | release-2, top-2 |
-| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 36.1 ps | release-2, top-2 |
+| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 45.1 ps | release-3, top-2 |
+| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 36.1 ps | release-3, top-2 |
 | split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
 | power | 40 to 80 mW planned at TT | 71.4 mW in the workload, 6.0 mA a VDD bump | top-2 |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-2, top-2 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-3, top-2 |
 | IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) | project check-ir, top-2 |
 | flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | fails: -8.5 ps setup inside the tiles at SS; -4.6 ps hold at FF on the top's own path; hold across the tile boundary +21.7 ps at SS, -2.6 ps at FF. Port paths, timed from a reference register inside a tile, are reported and left to the top's sign-off | project check-flat, route-2 with top-2 |
-| SLVT share | at most 35% per level | tile 16.1%, top 17.8% of cells, routed | route-2, top-2 |
-| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan on route-2 and top-2 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both | release-2 (tile without its ECO), top-2 |
+| SLVT share | at most 35% per level | tile 16.4%, top 17.8% of cells, routed | release-3, top-2 |
+| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all shift in simulation | targets and check-scan on release-3's tile and top-2 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both; the tile on slew alone (76 pins at SS) | release-3 (tile), top-2 |
 
 Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
 table of runs.
@@ -107,15 +107,18 @@ signoff/pending lists every known miss with its figure. The main ones now:
 
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
-- The tile's ECO does not finish: in release-2 its detailed route of 102 changed nets
-  began with 12,899 violations, shorts among nets it had not touched among them, and
-  still held 2,361 after 14 rounds (runs/release_2.rst). Without it the routed tile
-  misses setup by 36.4 ps at SS and slew at 86 pins; clock slew (58.4 ps) and the drop
-  share (0.293%) now pass. The global route stage's new route after repair costs about
-  50 ps of setup (runs/tile_global_route.rst).
-- The ECO's answer to DRT-1231, every signal net routed again, completes (tried on
-  route-2's tile with `ECO_FULL_ROUTE=1`: 0 violations in 34 minutes at four threads)
-  but left setup at -83.2 ps against -8.5 ps before the ECO.
+- The tile misses the slew limit at 76 pins at SS (worst 433.9 ps against 320 ps) in
+  release-3. The ECO stage mends setup by threshold swaps, which keep every wire, and
+  adds cells only for a hold miss. It mends no slew: an incremental route opened on a
+  routed database starts from an empty grid, since the global router leaves out every
+  net that has wires, and a whole new route of the routed placement overflowed
+  (runs/release_3.rst). Swapping the eight slew-missing drivers not yet in SLVT left 35
+  pins over in a trial; the rest need buffers or larger cells, and so a route that
+  keeps the other nets.
+- A threshold swap made by the timing repair strips the swapped cell's nets of their
+  wires (the global router's database callback); the ECO therefore makes its swaps again
+  on an unwatched copy of the database and checks the wires. A first release-3 tile
+  without that had 39 open nets at sign-off.
 - The top was built on route-2's tile views, and its ECO's fast-corner session
   stopped (DRT-1231), which left one hold path at -2.2 ps. It has not been rebuilt on
   release-2's tile. Flat timing across the hierarchy still fails on the tile's setup

@@ -80,8 +80,8 @@ commit that added it.
      - sign-off of the routed top: 71.4 mW at TT, 6.0 mA a VDD bump, top drop
        1.07% and tile drop 0.465% (over its 0.4% share) in route-2; with the M5
        straps centred the routed tile of release-2 read 0.293% (runs, release-2);
-       the per-instance sum at 1.25 times was 1.89% on the trial top (runs, sign-off
-       of the routed top), not yet run on release-2's tile
+       in release-3 the top drew 71.3 mW with a top drop of 1.07%, and the
+       per-instance sum at 1.25 times was 1.70% at worst (runs, release-3)
    * - 9
      - With head 0 and tail 126, two allocations in each of two cycles on one reading
        of ``st_free`` overwrite entries 0 and 1.

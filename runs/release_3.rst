@@ -113,3 +113,89 @@ Run in the same second checkout, on release-3's final tile:
 * ``make check-scan-sq_tile``: all 8 chains shift through the final netlist.
   ``make check-scan-bad`` failed on both bad netlists, as it must.
 * ``make check-fourstate``: passes; ``make check-fourstate-bad`` failed as it must.
+
+Top stages
+----------
+
+The top was built in release-3 on release-3's tile views (synthesis kept from
+release-2's clone, whose inputs had not changed). A first top build, on the tile
+with 39 open nets, was stopped at its route stage's entry check (-53.7 ps at SS)
+and is not counted.
+
+=======================  ==========================================================
+Stage                    Result (OpenROAD in the flow)
+=======================  ==========================================================
+global route, SS         before repair -234.1 ps; repaired +25.7 ps; after the new
+                         route -1.4 ps, hold +3.8 ps
+global route, FF         before repair hold -7.8 ps; after the new route hold
+                         +2.1 ps; clock skew at the registers 117.4 ps at FF,
+                         216.1 ps at SS; 31 port registers over the limit at SS
+detailed route           entry check -25.5 ps at SS; 0 violations in 23 minutes
+ECO, SS session          extracted +46.2 ps setup, +6.2 ps hold: no ECO
+ECO, FF session          extracted hold -3.6 ps (TNS -21.1 ps): 169 hold buffers to
+                         +8.1 ps, all other cells held in place; 336 nets routed
+                         again, 589 violations in the first round, 0 after six
+                         rounds (6 minutes 23 seconds)
+finish                   +29.1 ps setup and +25.5 ps hold at SS; 46,998 um2 at 65%
+=======================  ==========================================================
+
+The ECO's detailed route of 336 nets settled here, where the tile's 102 did not; the
+top's channels are less crowded than the tile's M2 and M3 (76% and 75% at global
+route).
+
+In runs/runs.rst the top's detailed-route row gives the extracted slack that the
+ECO read, and its ECO row the finish stage's setup at SS with the hold repair's own
+figure at FF.
+
+Top sign-off
+------------
+
+``signoff run signoff/mouhoun_sq.toml -j 6 --record`` from the second checkout, on
+release-3's top with release-3's tile (its sign-off run named as the level below).
+SIGNOFF FAIL, 26 checks passed::
+
+  PASS  lock, electrical, bench, coverage, drc, lvs, routing, rtl, equiv, mutants,
+        gatesim, power, ir, crossings, sdc, constrained, exceptions and the rest
+  FAIL  clocks   port_skew/func/SS/clk: 0.065233 ns (at most 0.0588),
+                 u_drain/read_pointer[0]$_SDFF_PN0_/CLK at 0.4964, mean 0.5617;
+                 30 of 1249 port registers over
+  OPEN  levels   sq_tile: the tile's report says FAIL
+  FAIL  slack    pending/hold/*/FF: nothing fails under the pending row
+                 mouhoun_sq:slack:hold/*/FF: remove the row
+  FAIL  record   pending/*: nothing fails under the pending row mouhoun_sq:record:
+                 remove the row
+
+  figures: setup_slack_ns=0.029085 hold_slack_ns=0.007998 power_mw=71.316
+           cell_area_um2=3932.4 wire_length_um=7.8306e+05 timed_endpoints=26753
+
+The two rows it names went from signoff/pending, and the port-register miss went in.
+Other figures of this run: clock skew 190.7 ps, clock slew 43.9 ps at TT, static
+drop 1.07%. The top's rows in runs/signoff.csv come from this run.
+
+Project checks on both levels
+-----------------------------
+
+Run as separate make targets in the second checkout, with the sign-off runs above
+named by ``FLAT_TILE_RUN``, ``FLAT_TOP_RUN``, ``IR_TILE_RUN`` and ``IR_TOP_RUN``:
+
+* ``check-flat`` (its four sta sessions, then its summary once the top's report
+  existed): PASS in all four runs. Register to register: SS func setup +8.3 ps (inside
+  a tile, segment_q[0] to cand_data[60]), hold +12.3 ps; FF func and FF shift hold
+  +1.0 ps (the top's g_s1[1].age[5] to s2_age_segment[4]). Port paths, reported
+  apart: hold -5.7 ps at FF from scan_in[48] to a tile's scan input, left to the top's
+  sign-off, which passed its own timing of the ports. ``check-flat-bad`` failed on
+  both bad inputs, as it must.
+* ``check-ir``: PASS; the worst tile copy reads 1.70% of 700 mV on VDD at 1.25 times
+  the workload (top 7.46 mV plus tile 2.05 mV), against 3%. ``check-ir-bad`` failed
+  as it must.
+* ``targets-mouhoun_sq``: SLVT 27.5% of 19,803 cells at floorplan and 18.6% of 29,842
+  routed, against 35%; tiles 6.05 um apart (at most 12), no cell in the channels;
+  10 chains of the top's own, 3,647 scan flops traced, the longest 365.
+* ``check-scan-mouhoun_sq``: all 74 chains shift through the final netlists.
+
+The make run itself was stopped once both levels' layouts and views were done, when
+it began the tile's sign-off in the clone, where no locked limits lie beside it; the
+checks above replaced the rest of ``make signoff`` there. So ``make signoff`` has
+still not run to its end in one piece.
+
+The routed top's picture is runs/mouhoun_sq_routed.png.

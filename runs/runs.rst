@@ -30,4 +30,8 @@ release-2   sq_tile     det. route   -36.4     -584      +3.7 FF   --        0  
 release-2   sq_tile     sign-off     -36.4     -584      +3.7      --        pass   3,306        release_2
 release-3   sq_tile     ECO          +8.3      0         +3.7 FF   --        --     3,328        release_3
 release-3   sq_tile     sign-off     +8.3      0         +3.7      --        pass   3,306        release_3
+release-3   mouhoun_sq  global rt.   -1.4      -1.4      +2.1 FF   0         --     --           release_3
+release-3   mouhoun_sq  det. route   +46.2     0         -3.6 FF   --        0      --           release_3
+release-3   mouhoun_sq  ECO          +29.1     0         +8.1 FF   --        0      --           release_3
+release-3   mouhoun_sq  sign-off     +29.1     0         +8.0      --        pass   3,932        release_3
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -9,14 +9,15 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed top (440 x 165 um) from run top-2, with the eight tiles in
-two rows and the spine between them, recorded in runs/top_signoff_1.rst; the routed
-tile of release-2 is in runs/sq_tile_routed.png. The design is **not signed off**.
-Both levels have been routed to GDS and run through the sign-off command, which fails
-at both: the tile (release-2, routed, without its ECO) on setup (-36.4 ps) and slew,
-the top (top-2, on route-2's tile) on one hold path (-2.2 ps) and on the tile's
-result. No `make signoff` has yet completed from a clean checkout. Every miss is
-listed in signoff/pending.
+The picture is the routed top (440 x 165 um) of release-3, with the eight tiles in two
+rows and the spine between them, recorded in runs/release_3.rst; the routed tile is in
+runs/sq_tile_routed.png. The design is **not signed off**. In release-3 both levels
+were routed to GDS and run through the sign-off command, which fails at both: the tile
+on slew alone (76 pins at SS, worst 433.9 ps against 320 ps), the top on the clock
+arrival of its port registers at SS (65.2 ps from the mean against 58.8 ps) and on the
+tile's result. Setup and hold are met at both levels, and flat timing across the
+hierarchy passes. `make signoff` has not yet run to its end in one piece (see Open
+items). Every miss is listed in signoff/pending.
 
 **RTL freeze** is declared at commit fa2d1bd, the last commit that changed rtl/. The
 runs of the first full pass called for no RTL change (doc/plan.rst, section RTL
@@ -27,7 +28,7 @@ test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 5% OCV | tile +8.3 ps setup at SS, +3.7 ps hold (sign-off); top +33.2 ps setup at SS, -2.2 ps hold at FF (sign-off) | release-3 (tile), top-2 (8aac04a) |
+| core clock | 1.176 ns at SS, 5% OCV | tile +8.3 ps setup at SS, +3.7 ps hold; top +29.1 ps setup at SS, +8.0 ps hold at FF (sign-off) | release-3 |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
@@ -35,16 +36,16 @@ test.
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 45.1 ps | release-3, top-2 |
-| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 36.1 ps | release-3, top-2 |
+| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 43.9 ps | release-3 |
+| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 65.2 ps at SS, 30 of 1,249 over (open; top-2: 36.1 ps) | release-3 |
 | split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
-| power | 40 to 80 mW planned at TT | 71.4 mW in the workload, 6.0 mA a VDD bump | top-2 |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-3, top-2 |
-| IR drop per tile instance | 3% at 1.25 times the workload | 1.89% worst (VDD) | project check-ir, top-2 |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | fails: -8.5 ps setup inside the tiles at SS; -4.6 ps hold at FF on the top's own path; hold across the tile boundary +21.7 ps at SS, -2.6 ps at FF. Port paths, timed from a reference register inside a tile, are reported and left to the top's sign-off | project check-flat, route-2 with top-2 |
-| SLVT share | at most 35% per level | tile 16.4%, top 17.8% of cells, routed | release-3, top-2 |
-| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all shift in simulation | targets and check-scan on release-3's tile and top-2 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both; the tile on slew alone (76 pins at SS) | release-3 (tile), top-2 |
+| power | 40 to 80 mW planned at TT | 71.3 mW in the workload (top-2: 71.4 mW, 6.0 mA a VDD bump) | release-3 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-3 |
+| IR drop per tile instance | 3% at 1.25 times the workload | 1.70% worst (VDD) | project check-ir, release-3 |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | passes in all four: setup +8.3 ps at SS (inside a tile), hold +1.0 ps at FF (the top's own path). Port paths, timed from a reference register inside a tile, are reported apart (worst hold -5.7 ps at FF from scan_in[48]) and left to the top's sign-off, which passes its port timing | project check-flat, release-3 |
+| SLVT share | at most 35% per level | tile 16.4%, top 18.6% of cells, routed | release-3 |
+| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan, release-3 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both: the tile on slew (76 pins at SS), the top on port-register arrival at SS and the tile | release-3 |
 
 Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
 table of runs.
@@ -119,14 +120,16 @@ signoff/pending lists every known miss with its figure. The main ones now:
   wires (the global router's database callback); the ECO therefore makes its swaps again
   on an unwatched copy of the database and checks the wires. A first release-3 tile
   without that had 39 open nets at sign-off.
-- The top was built on route-2's tile views, and its ECO's fast-corner session
-  stopped (DRT-1231), which left one hold path at -2.2 ps. It has not been rebuilt on
-  release-2's tile. Flat timing across the hierarchy still fails on the tile's setup
-  and the top's own hold path at FF.
-- The mutants and DRC of the top ran on top-1 and top-2 as given in the records, not
-  in one full run.
-- `make signoff` has not completed from a clean checkout, so runs/signoff.csv has no
-  rows and the sign-off command's record check fails.
+- The top's port registers are clocked up to 65.2 ps from their mean at SS, against
+  58.8 ps (30 of 1,249); top-2 read 36.1 ps on route-2's tile views.
+- `make signoff` has not run to its end in one piece. Release-3 ran it in a clone whose
+  tile stages up to detailed route were release-2's (same inputs by content), stopped
+  it once both levels' layouts and views were done, and ran the sign-off command and
+  the project's checks as separate targets from a second checkout, since a run in the
+  clone compares no locked limits. runs/signoff.csv, which `signoff run --record`
+  writes, holds the rows of those two sign-off runs.
+- The top's ECO added 169 hold buffers at FF with an 8 ps margin; its route of 336 nets
+  settled in six rounds.
 - Two top-level mutants survive: bit 23 of the FLUSHES counter, which needs 2^23
   flushes, and a window compare in the first tile that its tied segment number makes
   constant.

@@ -101,21 +101,23 @@ $(1)/6_cts.odb: $(1)/hash/cts | $(1)/logs
 	$$(call SESSIONS,$(4),$(2),flow/common/cts.tcl,$(1)/6_1_tree.odb,$(1)/6_cts.odb,$(1)/logs/6_cts.log)
 
 $(1)/hash/grt: FORCE $(1)/6_cts.odb
-	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl $(3) "SESSIONS=$(4)"
+	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl flow/common/grt_open.tcl flow/common/grt_slew.tcl \
+	  flow/common/legalize.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/7_grt.odb: $(1)/hash/grt | $(1)/logs
 	rm -f $(1)/logs/7_grt.log
 	$$(call SESSIONS,$(4),$(2),flow/common/grt.tcl,$(1)/6_cts.odb,$(1)/7_grt.odb,$(1)/logs/7_grt.log)
+	$$(call SESSIONS,$(4),$(2),flow/common/grt_slew.tcl,$(1)/7_grt.odb,$(1)/7_grt.odb,$(1)/logs/7_grt.log)
 
 $(1)/hash/route: FORCE $(1)/7_grt.odb
-	@$$(STAGE_HASH) $$@ $(1)/7_grt.odb flow/common/route.tcl $(3) "SESSIONS=$(4)"
+	@$$(STAGE_HASH) $$@ $(1)/7_grt.odb flow/common/route.tcl flow/common/grt_open.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/7_route.odb: $(1)/hash/route | $(1)/logs
 	CORNERS="$(subst +, ,$(firstword $(4)))" $(2) flow/common/route.tcl 2>&1 | tee $(1)/logs/7_route.log
 
 # Each ECO session reads the parasitics of its own input.
 $(1)/hash/eco: FORCE $(1)/7_route.odb
-	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)"
+	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/legalize.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)"
 
 $(1)/8_eco.odb: $(1)/hash/eco | $(1)/logs
 	rm -f $(1)/logs/8_eco.log

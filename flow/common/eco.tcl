@@ -1,5 +1,6 @@
 source flow/common/asap7.tcl
 source flow/common/analysis.tcl
+source flow/common/legalize.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 read_db [stage_input $build/7_route.odb]
@@ -54,15 +55,17 @@ proc slack_met {corners margin} {
   expr {$setup >= $margin && $hold >= $margin && $slews == 0 && $caps == 0}
 }
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 global_route -start_incremental
 if {$setup < $margin} {
   repair_timing -setup -sequence vt_swap -setup_margin 8 -repair_tns 100 -verbose
   puts "after threshold swaps"
   report_corner_slack $corners
+  slack_met $corners $margin
+}
+# Drivers of pins over the slew limit go to SLVT too (see legalize.tcl).
+if {[sta::max_slew_violation_count] > 0} {
+  swap_slew_drivers $build/reports/8_eco.slew.rpt
   slack_met $corners $margin
 }
 set swaps {}
@@ -123,34 +126,18 @@ if {$hold >= 0.0} {
 
 # Here the session's own database is changed and routed, and the nets that
 # the swaps left without wires are routed again with the rest.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_masters]
 remove_fillers
 repair_timing -hold -hold_margin 8 -verbose
 
 # Only new cells are legalized: every other cell is locked where it stands.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  set status [$inst getPlacementStatus]
-  if {$status in {FIRM LOCKED COVER}} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst $status
-}
-detailed_placement
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
-puts "ECO: [expr {[llength $locked] / 2}] cells held in place during legalization"
-check_placement -verbose
+legalize_new_cells $before
 
-# Every net on a new cell loses its wires and is routed again.
+# Every net on a new or resized cell loses its wires and is routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -2,19 +2,8 @@ source flow/common/asap7.tcl
 source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_db [stage_input $build/6_cts.odb]
-set corners [stage_corners]
-read_corners $corners
-set_kit_rules
-set_wire_rc -clock -layer M5
-scale_layer_capacitance $scaled_layers 1.2 [lindex $corners 0]
-
-set flow_scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set grt_input [stage_input $build/6_cts.odb]
+source flow/common/grt_open.tcl
 
 # GLOBAL ROUTE
 # On overflow the database and the congestion map are kept for a look, and
@@ -43,9 +32,10 @@ report_corner_slack $corners
 # -174 ps, and the incremental route after legalization took 45 minutes to
 # two hours a round. So the legalized design is routed again whole, in 2.5
 # to 6 minutes on the tile. A second repair after that route stayed at its
-# first step for over seven minutes, so there is one repair; what the new
-# route loses (-25 ps of setup on a trial tile) is left to the ECO stage on
-# the extracted route.
+# first step for over seven minutes, so there is one repair here; the slew
+# misses that the new route makes are mended in a session of its own
+# (grt_slew.tcl), and what it loses in setup (-25 ps on a trial tile) is
+# left to the ECO stage on the extracted route.
 # Extraction read slews up to 390 ps on nets that repair had left just under
 # the 320 ps limit, so repair keeps a fifth in hand. The setup margin covers
 # the part of the loss from global route to extraction that the capacitance
@@ -74,15 +64,7 @@ puts "global route again done at [now]"
 check_placement -verbose
 
 write_db $build/7_grt.odb
-
-# REPORTS
 estimate_parasitics -global_routing
-puts "global route, after repair"
+puts "global route, after repair and a new route"
 report_corner_slack $corners
-set_case_analysis 0 [get_ports scan_en]
-report_clock_tree clk $corners
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $build/reports/7_grt.setup.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $build/reports/7_grt.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

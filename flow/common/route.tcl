@@ -2,17 +2,8 @@ source flow/common/asap7.tcl
 source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_db [stage_input $build/7_grt.odb]
-set corners [stage_corners]
-read_corners $corners
-set_kit_rules
-set_wire_rc -clock -layer M5
-scale_layer_capacitance $scaled_layers 1.2 [lindex $corners 0]
-
-set flow_scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set grt_input [stage_input $build/7_grt.odb]
+source flow/common/grt_open.tcl
 
 # ENTRY CHECK
 # Detailed routing takes most of the run, so it starts only from a global

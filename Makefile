@@ -213,7 +213,10 @@ include scripts/flat.mk
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at each level and the
 # project's own checks. Each check runs even when one before it failed, and
-# the target fails at the end if any did.
+# the target fails at the end if any did. The command ends without an error
+# when each miss it finds stands in signoff/pending (SIGNOFF OPEN), but only
+# SIGNOFF PASS signs a level off, so the target fails unless both levels say
+# so.
 SIGNOFF_CHECKS = signoff-sq_tile signoff-mouhoun_sq \
                  targets-sq_tile targets-mouhoun_sq \
                  check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
@@ -226,6 +229,9 @@ signoff:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check 2>&1 | tee build/logs/$$check.log || failed="$$failed $$check"; \
+	done; \
+	for level in sq_tile mouhoun_sq; do \
+	  grep -q "^SIGNOFF PASS $$level" build/logs/signoff-$$level.log || failed="$$failed $$level-not-signed-off"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"

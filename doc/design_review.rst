@@ -68,8 +68,9 @@ commit that added it.
      - S4 registers the east half's pick at the middle of the spine and each west
        column's pair pick, and S5 merges them (plan, section Split pick).
      - placed timing of the split pick (runs, trial netlist); routed, the worst
-       S3 to S4 path has +273 ps and the worst S4 to S5 path +171 ps at SS (runs,
-       sign-off of the routed top)
+       S3 to S4 path has +178.4 ps and the worst S4 to S5 path +189.7 ps at SS on
+       release-4's top, timed on its own extraction (runs, release-4; top-2 read
+       +273 ps and +171 ps)
    * - 8
      - 80 mW at 0.7 V over 12 VDD bumps is 9.5 mA a bump, not 5 mA, and the top's
        drop of 2.2 to 2.9% exceeds its share of 1.8%.

@@ -34,4 +34,8 @@ release-3   mouhoun_sq  global rt.   -1.4      -1.4      +2.1 FF   0         -- 
 release-3   mouhoun_sq  det. route   +46.2     0         -3.6 FF   --        0      --           release_3
 release-3   mouhoun_sq  ECO          +29.1     0         +8.1 FF   --        0      --           release_3
 release-3   mouhoun_sq  sign-off     +29.1     0         +8.0      --        pass   3,932        release_3
+release-4   sq_tile     sign-off     +8.3      0         +3.7      --        pass   3,306        release_4
+release-4   mouhoun_sq  sign-off     +29.1     0         +8.0      --        pass   3,932        release_4
+slew-1      sq_tile     global rt.   +26.4     0         +10.0 FF  0         --     --           release_4_trials
+skew-1      mouhoun_sq  global rt.   +2.7      0         +6.8 FF   0         --     --           release_4_trials
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -11,13 +11,17 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The picture is the routed top (440 x 165 um) of release-3, with the eight tiles in two
 rows and the spine between them, recorded in runs/release_3.rst; the routed tile is in
-runs/sq_tile_routed.png. The design is **not signed off**. In release-3 both levels
-were routed to GDS and run through the sign-off command, which fails at both: the tile
-on slew alone (76 pins at SS, worst 433.9 ps against 320 ps), the top on the clock
-arrival of its port registers at SS (65.2 ps from the mean against 58.8 ps) and on the
-tile's result. Setup and hold are met at both levels, and flat timing across the
-hierarchy passes. `make signoff` has not yet run to its end in one piece (see Open
-items). Every miss is listed in signoff/pending.
+runs/sq_tile_routed.png. The design is **not signed off**. Release-4 ran `make signoff`
+whole from a clean clone of 1388cb7 (runs/release_4.rst): both levels to GDS, the
+sign-off command at each and every project check. The command signs neither level
+off: the tile misses slew alone (76 pins at SS, worst 433.9 ps against 320 ps), the
+top the clock arrival of its port registers at SS (65.2 ps from the mean against
+58.8 ps) and the tile's result. Setup and hold are met at both levels, and flat
+timing across the hierarchy passes. Every miss is listed in signoff/pending. Commit
+83844c1 changes the flow for both misses; its trials (runs/release_4_trials.rst)
+took the tile from 84 slew pins to 3 at global route and the top's port registers to
+33.7 ps at global route, and no release run has yet taken them through routing and
+sign-off.
 
 **RTL freeze** is declared at commit fa2d1bd, the last commit that changed rtl/. The
 runs of the first full pass called for no RTL change (doc/plan.rst, section RTL
@@ -28,7 +32,7 @@ test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 5% OCV | tile +8.3 ps setup at SS, +3.7 ps hold; top +29.1 ps setup at SS, +8.0 ps hold at FF (sign-off) | release-3 |
+| core clock | 1.176 ns at SS, 5% OCV | tile +8.3 ps setup at SS, +3.7 ps hold; top +29.1 ps setup at SS, +8.0 ps hold at FF (sign-off) | release-3, release-4 |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim, fab2ce1 and later |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run | sign-off bench and gatesim |
@@ -36,16 +40,16 @@ test.
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
 | tile size | 22,000 cells planned | 22,399 cells after synthesis | runs/trial_netlist.rst |
 | starting utilization | 52% in the tiles | 55.8% (open, signoff/pending) | runs/trial_netlist.rst |
-| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 43.9 ps | release-3 |
-| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 65.2 ps at SS, 30 of 1,249 over (open; top-2: 36.1 ps) | release-3 |
-| split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +273 ps and +171 ps at SS at worst | top-2, `make top-report-final` |
-| power | 40 to 80 mW planned at TT | 71.3 mW in the workload (top-2: 71.4 mW, 6.0 mA a VDD bump) | release-3 |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-3 |
-| IR drop per tile instance | 3% at 1.25 times the workload | 1.70% worst (VDD) | project check-ir, release-3 |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | passes in all four: setup +8.3 ps at SS (inside a tile), hold +1.0 ps at FF (the top's own path). Port paths, timed from a reference register inside a tile, are reported apart (worst hold -5.7 ps at FF from scan_in[48]) and left to the top's sign-off, which passes its port timing | project check-flat, release-3 |
-| SLVT share | at most 35% per level | tile 16.4%, top 18.6% of cells, routed | release-3 |
-| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan, release-3 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both: the tile on slew (76 pins at SS), the top on port-register arrival at SS and the tile | release-3 |
+| clock slew | 60 ps at TT | tile 58.4 ps (route-2: 66.6 ps); top 43.9 ps | release-3, release-4 |
+| port registers | within 5% of the period of the mean arrival | tile 26.4 ps; top 65.2 ps at SS, 30 of 1,249 over (open; top-2: 36.1 ps) | release-3, release-4 |
+| split pick | one cycle each for S3 to S4 and S4 to S5 | routed: +178.4 ps and +189.7 ps at SS at worst | release-4, `make top-report-final` |
+| power | 40 to 80 mW planned at TT | 71.3 mW in the workload (top-2: 71.4 mW, 6.0 mA a VDD bump) | release-3, release-4 |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.293% (route-2: 0.465%); top 1.07% | release-3, release-4 |
+| IR drop per tile instance | 3% at 1.25 times the workload | 1.70% worst (VDD) | project check-ir, release-3, release-4 |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift, register to register | passes in all four: setup +8.3 ps at SS (inside a tile), hold +1.0 ps at FF (the top's own path). Port paths, timed from a reference register inside a tile, are reported apart (worst hold -5.7 ps at FF from scan_in[48]) and left to the top's sign-off, which passes its port timing | project check-flat, release-3, release-4 |
+| SLVT share | at most 35% per level | tile 16.4%, top 18.6% of cells, routed | release-3, release-4 |
+| scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift in simulation | targets and check-scan, release-3, release-4 |
+| sign-off | SIGNOFF PASS at both levels | not signed off at either (SIGNOFF OPEN, every miss listed): the tile on slew (76 pins at SS), the top on port-register arrival at SS and the tile | release-4 (release-3 read the same) |
 
 Each record in runs/ names the commit its run was made from. runs/runs.rst holds the
 table of runs.
@@ -85,7 +89,7 @@ checks on its netlist.
 | `make tile-final`, `make top-final` | each level to its GDS: synthesis, floorplan, scan, grid, placement, clock tree, global and detailed route, ECO, finish |
 | `make tile-views`, `make top-views` | abstract, timing views at SS, TT and FF (one corner a session), netlist and parasitics |
 | `make handoff` | the hand-off set of both levels in build/handoff: GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make signoff` | both levels to GDS, then `signoff run --record` at each level and the project's checks; it fails when any of them fails |
+| `make signoff` | both levels to GDS, then `signoff run --record` at each level and the project's checks; it fails when any of them fails, and unless both levels say SIGNOFF PASS (the command itself ends without an error when every miss it finds is listed in signoff/pending) |
 | `make model` | the two Murphi ordering models |
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to
@@ -109,25 +113,27 @@ signoff/pending lists every known miss with its figure. The main ones now:
 - The tile's starting utilization is 55.8% against 52%, because its cell area is above
   the plan's estimate and the 16 entries are fixed by the 128-store requirement.
 - The tile misses the slew limit at 76 pins at SS (worst 433.9 ps against 320 ps) in
-  release-3. The ECO stage mends setup by threshold swaps, which keep every wire, and
-  adds cells only for a hold miss. It mends no slew: an incremental route opened on a
-  routed database starts from an empty grid, since the global router leaves out every
-  net that has wires, and a whole new route of the routed placement overflowed
-  (runs/release_3.rst). Swapping the eight slew-missing drivers not yet in SLVT left 35
-  pins over in a trial; the rest need buffers or larger cells, and so a route that
-  keeps the other nets.
+  release-3 and release-4. The misses come from the global route stage's second, whole
+  route, after its repair. Commit 83844c1 repairs slew on that route in a session of
+  its own and swaps the drivers of what is left to SLVT; in trial slew-1 this left 3
+  pins over (by up to 14 ps) at global route, and the ECO stage now swaps the drivers
+  of pins still over on the extracted route too. Not yet proven through routing and
+  sign-off. The ECO stage itself adds no buffers for slew: an incremental route opened
+  on a routed database starts from an empty grid, since the global router leaves out
+  every net that has wires (runs/release_3.rst).
 - A threshold swap made by the timing repair strips the swapped cell's nets of their
   wires (the global router's database callback); the ECO therefore makes its swaps again
   on an unwatched copy of the database and checks the wires. A first release-3 tile
   without that had 39 open nets at sign-off.
 - The top's port registers are clocked up to 65.2 ps from their mean at SS, against
-  58.8 ps (30 of 1,249); top-2 read 36.1 ps on route-2's tile views.
-- `make signoff` has not run to its end in one piece. Release-3 ran it in a clone whose
-  tile stages up to detailed route were release-2's (same inputs by content), stopped
-  it once both levels' layouts and views were done, and ran the sign-off command and
-  the project's checks as separate targets from a second checkout, since a run in the
-  clone compares no locked limits. runs/signoff.csv, which `signoff run --record`
-  writes, holds the rows of those two sign-off runs.
+  58.8 ps (30 of 1,249), in release-3 and release-4: the tree builder clocks some early,
+  and the tree adjustment only mended late ones. Commit 83844c1 puts a buffer in front
+  of each leaf that clocks a port register more than 25 ps early; in trial skew-1 the
+  worst port register read 33.7 ps at global route. Not yet proven at sign-off.
+- runs/signoff.csv holds the rows that `signoff run --record` wrote in release-4's
+  whole `make signoff`. That make ended with "failed: none" although neither level was
+  signed off, since the command ends without an error on SIGNOFF OPEN; the target now
+  also fails unless both levels say SIGNOFF PASS.
 - The top's ECO added 169 hold buffers at FF with an 8 ps margin; its route of 336 nets
   settled in six rounds.
 - Two top-level mutants survive: bit 23 of the FLUSHES counter, which needs 2^23

@@ -31,6 +31,13 @@ proc now {} {
 # pass took release-2's tile from 84 pins to 5 in 20 seconds. A second pass
 # mends what the new routes leave, and the drivers of what is still over
 # are swapped to SLVT.
+# The margin is the level's (grt_slew_margin in its settings, 20% when it
+# gives none). At 20% on release-5's top, where the route left 12 pins over,
+# the repair buffered 245 nets on their estimates and took SS setup from
+# -27.4 ps to -109.5 ps, which the detailed route stage refused.
+if {![info exists grt_slew_margin]} {
+  set grt_slew_margin 20
+}
 proc repair_slew_on_route {congestion} {
   foreach pass {1 2} {
     set slews [sta::max_slew_violation_count]
@@ -40,7 +47,7 @@ proc repair_slew_on_route {congestion} {
     set before [cell_masters]
     global_route -start_incremental
     est::set_parasitics_src placement
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $::grt_slew_margin -cap_margin $::grt_slew_margin
     repair_timing -hold -hold_margin 10 -verbose
     legalize_new_cells $before
     global_route -end_incremental -congestion_iterations 100 -congestion_report_file $congestion

@@ -17,6 +17,9 @@ set tree_generated_clocks {axi_clk}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scaled_layers {M2 M3 M4 M5 M6 M7}
+# The slew repair after global route mends only the pins over the limit
+# (grt_slew.tcl).
+set grt_slew_margin 0
 
 proc read_corners {corners} {
   read_top_corners $corners

@@ -38,4 +38,9 @@ release-4   sq_tile     sign-off     +8.3      0         +3.7      --        pas
 release-4   mouhoun_sq  sign-off     +29.1     0         +8.0      --        pass   3,932        release_4
 slew-1      sq_tile     global rt.   +26.4     0         +10.0 FF  0         --     --           release_4_trials
 skew-1      mouhoun_sq  global rt.   +2.7      0         +6.8 FF   0         --     --           release_4_trials
+release-5   sq_tile     global rt.   +26.4     0         +10.0 FF  0         --     --           release_5
+release-5   sq_tile     sign-off     +12.8     0         +5.5      --        pass   3,314        release_5
+release-5   mouhoun_sq  global rt.   -109.5    -1,294    +7.5 FF   0         --     --           release_5
+release-5b  mouhoun_sq  global rt.   -27.4     -62       +7.5 FF   0         --     --           release_5
+release-5b  mouhoun_sq  det. route   +38.6     0         -0.4 FF   --        0      --           release_5
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -105,6 +105,19 @@ the second checkout)::
         fail pending/port_skew/func/SS/clk: nothing fails under the pending row:
         remove the row
 
+The whole run (2,529 s, drc last) ended::
+
+  FAIL  record       20 of 21 items passed
+        fail hold_slack_ns: -0.035123, recorded as 0.007998 (within 0.0235)
+  SIGNOFF FAIL mouhoun_sq (not signed off): 26 passed; failed: slack, clocks,
+  record; open: levels
+  figures: setup_slack_ns=0.051537 hold_slack_ns=-0.035123 power_mw=71.104
+           cell_area_um2=3864.2
+
+drc, lvs, routing, electrical, mutants and the rest passed. The record check compares
+with runs/signoff.csv, which holds release-4's rows; this run was not recorded, since
+it is not a whole ``make signoff``.
+
 The port registers now lie within the limit at every corner: 42.0 ps from the mean
 at SS (u_load_path/u_pick_west0/pick_rank[5]), 30.9 ps at TT and 24.1 ps at FF; the
 pending row went. Hold at input ports is a new miss. The flow's finish report times the same path

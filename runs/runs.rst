@@ -43,4 +43,5 @@ release-5   sq_tile     sign-off     +12.8     0         +5.5      --        pas
 release-5   mouhoun_sq  global rt.   -109.5    -1,294    +7.5 FF   0         --     --           release_5
 release-5b  mouhoun_sq  global rt.   -27.4     -62       +7.5 FF   0         --     --           release_5
 release-5b  mouhoun_sq  det. route   +38.6     0         -0.4 FF   --        0      --           release_5
+release-5b  mouhoun_sq  sign-off     +51.5     0         -35.1     --        pass   3,864        release_5
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -134,8 +134,16 @@ Rows, channels and placement
 * The north row is placed R0 and the south row MX, so every tile's pin edge faces
   the spine. Each outline abuts the spine and is centred across its footprint.
 * The plain channels between tiles are 3.3 um across at the estimate, with no cells,
-  within the 12 um limit. The 1.0 um left in each footprint at the north and south die
-  edges (three rows at the estimate) holds the top's port buffers.
+  within the 12 um limit. The 1.0 um left in each footprint's height is what puts the
+  outline on the spine's row grid; it holds no rows. The floorplan script lets the
+  outline reach 107 x 54 um.
+* The top's port buffers for the north and south edges stand at the spine's edge,
+  beneath their pins. Every port on those edges serves the spine or a tile's pin edge,
+  which faces the spine: the store writes, retire and flush feed the store control,
+  the AXI ports the AXI block, and the tiles' scan ports the scan pins on each tile's
+  spine edge. Their wires cross the tile rows on M7 between the power straps, as they
+  would from a buffer at the die edge, and the buffer then drives only the short
+  wires inside the spine.
 * Segment ``s`` sits in column ``s >> 1`` (column 0 at the west end) and in the north
   row when ``s`` is odd:
 

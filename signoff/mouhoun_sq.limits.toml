@@ -99,3 +99,9 @@ min = 1.0
 [[goal]]
 figure = "bench_load_latency_max"
 max = 5
+
+# Outline at RTL freeze: eight bump pitches by three, 440 x 165 um.
+[[goal]]
+figure = "die_area_um2"
+min = 72590
+max = 72610

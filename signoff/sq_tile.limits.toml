@@ -20,3 +20,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the scan netlist's 2,914 um2 of cells at the 52%
+# starting utilization need a core of 5,604 um2, and the outline must stay
+# inside the 110 x 55 um footprint.
+[[goal]]
+figure = "die_area_um2"
+min = 5650
+max = 6050

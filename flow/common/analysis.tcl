@@ -65,6 +65,37 @@ proc extract_to {spef} {
   write_spef $spef
 }
 
+# FLOW CONSTRAINTS AFTER THE TREE
+# The port budgets count from the register nearest the mean clock arrival,
+# which at_mean_arrival picks once, when the SDC is read. Read before any
+# parasitics, the clock wires counted nothing: on release-5's routed top the
+# mean read 446.0 ps there against 581.2 ps on the extraction, the pick was a
+# register clocked about 65 ps later than sign-off's, and the ECO read the
+# input-port hold paths at +20.5 ps where sign-off read -32.9 ps. So every
+# session after the tree loads its parasitics first, as sign-off reads its
+# SPEF before the SDC, and reports the reference it got.
+proc read_flow_sdc {corners} {
+  set ::flow_scan_en_free 1
+  set ::clock_tree_built 1
+  read_sdc $::flow_sdc
+  report_reference $corners
+}
+
+# The mean clock arrival at each corner and the register that the port
+# budgets count from, with its own arrival, to compare with sign-off's.
+proc report_reference {corners} {
+  foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach key [lsort [array names ::clock_arrival::chosen clk,*]] {
+      set pin $::clock_arrival::chosen($key)
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set at [expr {[dict exists $arrivals clk $corner] ? [sta::time_sta_ui [dict get $arrivals clk $corner]] : "none"}]
+      puts [format "%s clk: mean arrival %.1f, port reference %s at %s" $corner $mean \
+        [string range $key 4 end] [expr {$at eq "none" ? $at : [format %.1f $at]}]]
+    }
+  }
+}
+
 # SLACK BY CORNER
 proc report_corner_slack {corners} {
   foreach corner $corners {

@@ -11,9 +11,8 @@ set_wire_rc -clock -layer M5
 # PORT BUDGETS ON THE TREE
 # The budgets count from the mean arrival at the registers, so the SDC is read
 # once the tree exists.
-set flow_scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+estimate_parasitics -placement
+read_flow_sdc $corners
 estimate_parasitics -placement
 puts "before repair"
 report_corner_slack $corners

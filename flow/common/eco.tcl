@@ -10,12 +10,10 @@ set_kit_rules
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set flow_scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+read_flow_sdc $corners
 puts "routed, before the ECO"
 report_corner_slack $corners
 

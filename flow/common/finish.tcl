@@ -21,6 +21,7 @@ extract_to $build/final.spef
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+report_reference $corners
 report_corner_slack $corners
 report_clock_tree clk $corners
 set report $build/reports/final

@@ -3,6 +3,9 @@ source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 set grt_input [stage_input $build/6_cts.odb]
+if {$grt_input ne "$build/6_cts.odb"} {
+  set grt_parasitics {estimate_parasitics -global_routing}
+}
 source flow/common/grt_open.tcl
 
 # GLOBAL ROUTE

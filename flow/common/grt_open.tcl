@@ -10,9 +10,13 @@ set_kit_rules
 set_wire_rc -clock -layer M5
 scale_layer_capacitance $scaled_layers 1.2 [lindex $corners 0]
 
-set flow_scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+
+# The SDC follows the parasitics (see read_flow_sdc): the caller names them
+# in grt_parasitics, from the placement unless the input has a global route.
+if {![info exists grt_parasitics]} {
+  set grt_parasitics {estimate_parasitics -placement}
+}
+{*}$grt_parasitics
+read_flow_sdc $corners

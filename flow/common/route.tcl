@@ -3,6 +3,7 @@ source flow/common/analysis.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 set grt_input [stage_input $build/7_grt.odb]
+set grt_parasitics {estimate_parasitics -global_routing}
 source flow/common/grt_open.tcl
 
 # ENTRY CHECK

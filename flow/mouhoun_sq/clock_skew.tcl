@@ -6,9 +6,10 @@ read_db $build/6_1_tree.odb
 read_corners SS
 set_kit_rules
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-estimate_parasitics -placement
+report_reference SS
 
 # PORT REGISTERS ON THE TREE
 # At SS the registers on port paths must lie within 58.8 ps of the mean clock

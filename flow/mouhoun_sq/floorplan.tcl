@@ -149,9 +149,10 @@ puts [format "tiles: south row y %.3f to %.3f um, north row y %.3f to %.3f um" \
   [expr {double($north_bottom) / $dbu}] [expr {double($north_top) / $dbu}]]
 
 # ROWS
-# Cells go in the spine and in the few rows between each tile row and its die
-# edge, which hold the port buffers. The channels keep no rows. A row pair is
-# left empty beside each tile edge. A rail on the edge itself overlapped the
+# Cells go in the spine. The channels keep no rows, and the tiles' outlines
+# at 52% utilization leave no rows between each tile row and its die edge, so
+# the port buffers of the north and south edges stand at the spine's edge
+# (placement stage). A row pair is left empty beside each tile edge. A rail on the edge itself overlapped the
 # tile's M2 obstruction, and its vias up to M7 were left out there, which cut
 # the spine's first rows off their supply.
 set gap [um [expr {2 * $row_height}]]
@@ -340,8 +341,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # WELL TAPS
-# No halo around the tiles: the default would cut the spine's first rows and
-# the die-edge rows where they pass a tile.
+# No halo around the tiles: the default would cut the spine's first rows
+# where they pass a tile.
 tapcell \
   -distance 25 \
   -halo_width_x 0 \

@@ -40,10 +40,12 @@ set core_height [expr {round(sqrt($core_area / $aspect) / $row_pair) * $row_pair
 set core_width [expr {round($core_area / $core_height / $column_step) * $column_step}]
 
 # Each tile and its channel take 110 x 55 um, two bump pitches by one. The
-# outline may reach 104 x 52 um, which leaves the top its channels and, at the
-# die's north and south edges, rows for the port buffers. A netlist too large
-# for the utilization target is placed in that outline, and the miss is shown.
-set largest_die {104.0 52.0}
+# outline may reach 107 x 54 um, which leaves the top channels of 3 um or more
+# between the tiles and 1 um of each footprint's height, where the outline
+# steps onto the spine's rows. The top's port buffers stand in the spine (see
+# its floorplan). A netlist too large for the utilization target is placed in
+# that outline, and the miss is shown.
+set largest_die {107.0 54.0}
 set largest_core_width [expr {floor(([lindex $largest_die 0] - 2 * $margin_x) / $column_step + 1e-6) * $column_step}]
 set largest_core_height [expr {floor(([lindex $largest_die 1] - 2 * $margin_y) / $row_pair + 1e-6) * $row_pair}]
 if {$core_width > $largest_core_width || $core_height > $largest_core_height} {

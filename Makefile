@@ -167,19 +167,24 @@ $(TILE)/final.gds: $(TILE)/final.odb
 # parasitics and constraints
 TILE_VIEWS   = $(TILE)/views
 TILE_CORNERS = SS TT FF
-tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sq_tile_$(corner).lib) \
+tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sq_tile_$(corner).lib $(TILE_VIEWS)/sq_tile_$(corner)_early.lib) \
             $(addprefix $(TILE_VIEWS)/,sq_tile.lef sq_tile.v sq_tile.spef sq_tile_func.sdc sq_tile_shift.sdc)
 
 .PRECIOUS: $(TILE)/hash/views_%
 $(TILE)/hash/views_%: FORCE $(TILE)/final.odb
-	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef flow/common/views.tcl $(TILE_STAGE_TCL) "CORNER=$*"
+	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef flow/common/views.tcl flow/common/early_view.tcl \
+	  $(TILE_STAGE_TCL) "CORNER=$*"
 
 $(TILE_VIEWS)/sq_tile_views.sdc: $(TILE_FLOW)/sq_tile_func.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e set_load $< > $@
 
 $(TILE_VIEWS)/sq_tile_%.lib: $(TILE)/hash/views_% $(TILE_VIEWS)/sq_tile_views.sdc
 	CORNER=$* $(TILE_STAGE) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/9_views_$*.log
+
+# The early view, for hold at the top, comes from the same session.
+$(TILE_VIEWS)/sq_tile_%_early.lib: $(TILE_VIEWS)/sq_tile_%.lib
+	test -s $@
 
 $(TILE)/hash/abstract: FORCE $(TILE)/final.odb
 	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE_FLOW)/abstract.tcl $(KIT_TCL)

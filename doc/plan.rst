@@ -390,6 +390,63 @@ are LVT, and SLVT is kept for the paths that need it. SLVT stays at most 35% of 
 cells in the tile and, separately, of the top's cells outside the tiles. A project
 script counts it on the routed design of each level.
 
+Verification
+------------
+
+The top-level testbench drives the ports by the rules of the interface specification
+and compares ``sq_ready``, ``st_free``, every result, the drain offer and every AXI
+response with the reference model in each cycle. A load without its result 5 cycles
+after the request fails the run. The bench has twelve runs:
+
+====================  ================================================================
+Run                   Cases
+====================  ================================================================
+``workload``          the sustained run with the queue full: three searches, one store
+                      write and one drain a cycle, which gives the throughput figures
+                      and the activity for power
+``bursts``            two allocations a cycle down to ``st_free`` 0, mixed bundles
+``forward``           younger stores at the load's age, rank order of the segments,
+                      bytes merged from three stores, forwarding disabled at times
+``wrap``              exactly 128 entries, a 129th allocation, wrap candidates in
+                      each segment, several laps
+``drain``             loads around a drain handshake against an L1 of write latency 3,
+                      readout against drain, ``drain_ready`` toggled
+``flush``             flush and retire with loads in flight, flush with allocations in
+                      its cycle, retire before the data write
+``collide``           the other rows of the cases where requests meet, protocol errors,
+                      the error flag's clear, counter increment against clear
+``axi``               register map, strobes, unmapped addresses, entry readout, counter
+                      clears by byte strobe, random AXI timing
+``reset_core``        core reset alone in mid-traffic in both phases of ``axi_clk_en``,
+                      and an access in the first cycle after it
+``reset_axi``         AXI reset alone and both resets together with transfers in
+                      progress, and an access in the first cycle after them
+``reset_transfer``    core reset asserted in every cycle of an AXI transfer
+``random``            everything at random, with protocol errors, flushes, AXI traffic
+                      and core resets
+====================  ================================================================
+
+Before the AXI run clears the counters, it brings every one of them above 0, flushes
+and protocol errors included, because a clear of a counter at 0 shows nothing.
+
+Mutants
+~~~~~~~
+
+Two of sign-off's mutants survive at the top:
+
+* Bit 23 of ``FLUSHES`` stuck at 0. A write only clears a counter and cannot preset
+  it, so bit 23 is first set after 2^23 flushes from a reset or clear. At one flush a
+  cycle that is 8.4 million cycles, about 14 minutes at the bench's speed of about
+  10,000 cycles a second, against about 40 seconds for all twelve runs, and far
+  longer in the gate-level runs.
+  The top bits of the other counters are out of reach for the same reason.
+* In tile 0, bit 1 of ``first_segment`` inverted in ``segment > first_segment``, the
+  start of the search window. The tile loads its segment number from the tie cells
+  into a register at every ``clk`` edge, so in tile 0 that register is 0 from the
+  first edge on, which lies inside the first core reset. Since ``0 > first_segment``
+  is false for every value of ``first_segment``, the inverted bit never changes the
+  compare, and the mutant is equivalent. The sign-off proof ran out of time on it.
+
 RTL freeze
 ----------
 

@@ -2247,15 +2247,19 @@ package sq_bench_pkg;
       end
       read_all_registers();
 
-      // traffic to fill the counters, then reads of every entry field
+      // traffic to fill every counter, then reads of every entry field
       ctl.k_pool = 3;
       ctl.k_alloc = 70;
       ctl.k_burst = 40;
       ctl.k_retire = 50;
       ctl.k_drain_ready = 30;
       ctl.k_data_write = 50;
+      ctl.k_flush = 30;
+      ctl.k_error = 40;
       ctl.background = 1;
       ticks(200);
+      ctl.k_flush = 0;
+      ctl.k_error = 0;
       background_off();
       for (int i = 0; i < 24; i++) begin
         bit [6:0] index;
@@ -2283,6 +2287,10 @@ package sq_bench_pkg;
       drain_all();
       ticks(8);
       read_all_registers();
+      // A clear of a counter at 0 shows nothing, so every counter must have counted by now.
+      for (int k = 0; k < COUNTERS; k++)
+        if (model.counter[k] == 0)
+          fail($sformatf("counter %0d is 0 before its clears", k));
       // counter clears by byte strobe
       for (int k = 0; k < COUNTERS; k++) begin
         axi_write(REG_COUNTER_BASE + 12'(4 * k), 32'(rng.next()), strobes[k]);

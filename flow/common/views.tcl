@@ -14,10 +14,12 @@ set_kit_rules
 read_spef $build/final.spef
 
 # TIMING VIEW
-# The SDC is read without its driving cells. write_timing_model would count
-# the clock port's driver into every arc, and the level above drives the pins
-# itself. The derates are lifted too, since that level applies its own to the
-# view's arcs.
+# The SDC is read without its driving cells and port loads. write_timing_model
+# would count the clock port's driver into every arc, and it counts the output
+# load into every clock-to-output arc although it sets the load aside (10 fF
+# made release-5's arcs 13 ps late at FF and 25 ps at SS). The level above
+# drives and loads the pins itself. The derates are lifted too, since that
+# level applies its own to the view's arcs.
 set ::clock_tree_built 1
 read_sdc $views/${level}_views.sdc
 set_timing_derate -early 1.0 -cell_delay
@@ -27,4 +29,7 @@ set_timing_derate -late 1.0 -net_delay
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
   $views/${level}_$corner.lib
+if {[info exists write_early_view] && $write_early_view} {
+  source flow/common/early_view.tcl
+}
 report_clock_tree clk [list $corner]

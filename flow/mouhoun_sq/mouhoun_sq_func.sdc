@@ -30,11 +30,6 @@ if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
   # late.
   set_multicycle_path -setup -end 8 -from [get_ports scan_en]
   set_multicycle_path -hold -end 7 -from [get_ports scan_en]
-
-  # Flow only: flat timing across the hierarchy read hold up to 13 ps worse on
-  # paths from the tiles' outputs than the top does with the tiles' views, so
-  # repair takes the tiles' early arcs 10% shorter still (20 to 36 ps).
-  set_timing_derate -early 0.85 -cell_delay [get_cells -filter "ref_name == sq_tile" *]
 } else {
   # scan_en is low whenever the core clock runs at speed. Holding it takes the
   # scan muxes and the clock gates' test enables out of the functional paths.

@@ -85,7 +85,8 @@ top-final: $(TOP)/final.gds
 
 TOP_STAGE      = LEVEL=mouhoun_sq TILE_VIEWS=$(TOP_TILE_VIEWS) $(OPENROAD)
 TOP_STAGE_TCL  = flow/common/analysis.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC) $(KIT_TCL) \
-                 $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/sq_tile_$(corner).lib)
+                 $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/sq_tile_$(corner).lib \
+                   $(TOP_TILE_VIEWS)/sq_tile_$(corner)_early.lib)
 # The AXI clock is generated, so each repair session loads one corner:
 # setup and hold at SS, then hold at FF. The tree is adjusted for the port
 # registers before repair.
@@ -116,7 +117,7 @@ $(TOP)/hash/views_%: FORCE $(TOP)/final.odb
 
 $(TOP_VIEWS)/mouhoun_sq_views.sdc: $(TOP_FLOW)/mouhoun_sq_func.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e set_load $< > $@
 
 $(TOP_VIEWS)/mouhoun_sq_%.lib: $(TOP)/hash/views_% $(TOP_VIEWS)/mouhoun_sq_views.sdc
 	CORNER=$* $(TOP_STAGE) flow/common/views.tcl 2>&1 | tee $(TOP)/logs/9_views_$*.log

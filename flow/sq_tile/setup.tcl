@@ -2,6 +2,7 @@ set build build/sq_tile
 set flow_sdc flow/sq_tile/sq_tile_func.sdc
 set picture_width 1600
 set clock_tree_options {}
+set write_early_view 1
 set tree_generated_clocks {}
 
 # ROUTING LAYERS

@@ -102,31 +102,42 @@ proc write_swapped {input swaps output} {
   odb::dbDatabase_destroy $db
 }
 
-# STEP 2: HOLD BUFFERS
-# Only a hold miss brings new cells. A detailed route of a few changed nets
-# settles (route-2's eleven went from 227 violations to none in four rounds),
-# but a larger one does not: release-2's 102 changed nets left 2,361
-# violations after 14 rounds. The global router leaves out every net that has
-# wires, so an incremental route opened on the routed database starts from an
-# empty grid, and the nets it routes again ignore all the others. Routing
-# every net again does not serve either: a fresh global route of release-2's
-# final placement, wires removed, was still in its overflow iterations after
-# 17 minutes (the global route stage had routed it in 6, after an earlier
-# route in the same session). So slew and capacitance misses are not mended
-# here; they stand in the stage's report and at sign-off.
+# STEP 2: NEW AND RESIZED CELLS
+# A hold miss brings hold buffers, and a slew or capacitance miss that the
+# swaps leave brings repeaters and larger drivers. A detailed route of a few
+# changed nets settles (route-2's eleven went from 227 violations to none in
+# four rounds, release-3's top 336 in six), but a larger one does not:
+# release-2's 102 changed nets left 2,361 violations after 14 rounds. The
+# global router leaves out every net that has wires, so an incremental route
+# opened on the routed database starts from an empty grid, and the nets it
+# routes again ignore all the others. Routing every net again does not serve
+# either: a fresh global route of release-2's final placement, wires removed,
+# was still in its overflow iterations after 17 minutes.
 set hold [corner_worst_slack $corners min]
-if {$hold >= 0.0} {
-  puts "ECO: no hold miss, so no new cells; what is left:"
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+if {$hold >= 0.0 && $slews == 0 && $caps == 0} {
+  puts "ECO: no hold, slew or capacitance miss, so no new cells; what is left:"
   slack_met $corners $margin
   write_swapped [stage_input $build/7_route.odb] $swaps $build/8_eco.odb
   exit
 }
 
 # Here the session's own database is changed and routed, and the nets that
-# the swaps left without wires are routed again with the rest.
+# the swaps left without wires are routed again with the rest. The nets that
+# repair changes are timed on placement estimates, the others keep the
+# extraction.
 set before [cell_masters]
 remove_fillers
-repair_timing -hold -hold_margin 8 -verbose
+est::set_parasitics_src placement
+if {$slews + $caps > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "after slew and capacitance repair"
+  slack_met $corners $margin
+}
+if {[corner_worst_slack $corners min] < 0.0} {
+  repair_timing -hold -hold_margin 8 -verbose
+}
 
 # Only new cells are legalized: every other cell is locked where it stands.
 legalize_new_cells $before

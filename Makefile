@@ -214,6 +214,7 @@ clean-tile:
 include flow/mouhoun_sq/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at each level and the
@@ -227,7 +228,7 @@ SIGNOFF_CHECKS = signoff-sq_tile signoff-mouhoun_sq \
                  check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
                  check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad
 
-.PHONY: signoff signoff-layout handoff targets-sq_tile targets-mouhoun_sq
+.PHONY: signoff signoff-layout targets-sq_tile targets-mouhoun_sq
 signoff:
 	$(MAKE) signoff-layout
 	@mkdir -p build/logs
@@ -255,17 +256,6 @@ targets-sq_tile:
 targets-mouhoun_sq:
 	LEVEL=mouhoun_sq STAGE=floorplan ODB=$(TOP)/4_pdn.odb $(TARGETS)
 	LEVEL=mouhoun_sq ODB=$(TOP)/final.odb $(TARGETS)
-
-# HAND-OFF VIEWS
-# GDS, abstract, timing views at each corner, netlist, parasitics and
-# constraints of both levels, gathered in one folder a level.
-HANDOFF = build/handoff
-handoff: tile-views top-views $(TILE)/final.gds $(TOP)/final.gds
-	@mkdir -p $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq
-	cp $(TILE_VIEWS)/sq_tile.* $(TILE_VIEWS)/sq_tile_*.lib $(TILE_FLOW)/sq_tile_*.sdc $(HANDOFF)/sq_tile/
-	cp $(TILE)/final.gds $(HANDOFF)/sq_tile/sq_tile.gds
-	cp $(TOP_VIEWS)/mouhoun_sq.* $(TOP_VIEWS)/mouhoun_sq_*.lib $(TOP_SDC) $(HANDOFF)/mouhoun_sq/
-	cp $(TOP)/final.gds $(HANDOFF)/mouhoun_sq/mouhoun_sq.gds
 
 # ORDERING MODELS
 # Run outside CI: rumur's verifiers take a few minutes each.

@@ -99,20 +99,54 @@ signal over the block on M8 or M9.
 Hand-off views
 --------------
 
-The Makefile builds every view from the final databases of the two levels.
+``make handoff`` gathers the views of both levels in ``build/handoff``, in one folder
+for each level (``sq_tile`` and ``mouhoun_sq``), and then checks the set. Every view
+comes from the final databases of one build. The parasitics are the sign-off run's own
+extraction of each level at its three corners, so the target stops when a level has no
+sign-off run or when its parasitics are older than its final database. In the file
+names below, LEVEL is ``sq_tile`` or ``mouhoun_sq`` and CORNER is ``SS``, ``TT`` or ``FF``.
 
-===============  =====================  ===============================================
-View             Levels                 Contents
-===============  =====================  ===============================================
-GDS              tile, top              the top merged with the tile's layout
-LEF              tile, top              the tile abstract with its M6 grid pattern as
-                                        power pins and its open M6 bands, and the top
-                                        abstract with its M9 straps as power pins
-Liberty          tile, top              SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-                                        (0.77 V, 0 C), ``func`` mode
-netlist          tile, top              Verilog after routing, with scan stitched
-SPEF             tile, top              extracted parasitics for each corner
-SDC              tile, top              ``func`` and ``shift``
-reports          tile, top              timing in both modes and static IR drop per
-                                        tile instance
-===============  =====================  ===============================================
+================  =============================  ================================================
+View              Files                          Contents
+================  =============================  ================================================
+GDS               ``sq_tile.gds``,               the tile with the kit's cells, and the top with
+                  ``mouhoun_sq.gds``             the tile's layout merged into its eight copies
+LEF               ``sq_tile.lef``,               the tile abstract with its M6 straps as power
+                  ``mouhoun_sq.lef``             pins and its open M6 bands, and the top abstract
+                                                 with its M9 straps as power pins
+Liberty           ``LEVEL_CORNER.lib``           SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+                                                 (0.77 V, 0 C), ``func`` mode
+Liberty, early    ``sq_tile_CORNER_early.lib``   the tile's clock-to-output arcs at the early
+                                                 arrival, which the top reads for hold
+netlist           ``LEVEL.v``                    Verilog after routing, with scan stitched
+SPEF              ``LEVEL_CORNER.spef``          sign-off's extraction at SS, TT and FF, copied
+                                                 from ``build/signoff/LEVEL/parasitics``
+SDC               ``LEVEL_func.sdc``,            ``func`` and ``shift`` of each level, and the
+                  ``LEVEL_shift.sdc``,           top's ``mouhoun_sq.sdc``, which reads the mode
+                  ``mouhoun_sq.sdc``             file that ``SIGNOFF_MODE`` names
+================  =============================  ================================================
+
+Each mode file is complete in itself. ``mouhoun_sq.sdc`` sources its mode file from its
+own folder and takes ``func`` when ``SIGNOFF_MODE`` is unset, so the three top files must
+stay together. Every mode file sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which sets the port budgets against the mean clock arrival at the registers, so that
+file must be present where the constraints are read.
+
+The timing views are written from the flow's own extraction of the same final
+databases, with the kit's one set of extraction rules. The timing and IR drop reports
+are not part of the set. They stay with each level's sign-off run in
+``build/signoff/LEVEL``.
+
+``make check-handoff`` runs ``scripts/check_handoff.py`` on the set. It fails on a view
+that is missing or empty, and on one that is plainly another:
+
+* a GDS without its level's structure, or a top GDS without the tile's structure and
+  its eight copies
+* a LEF without its macro, its pins or power pins on M6 (tile) or M9 (top), or a
+  tile LEF without an open M6 band
+* a Liberty view of another cell or corner
+* a netlist without its module
+* a SPEF of another design, without nets or cut short
+* an SDC that creates no clock or sources a file that is not there
+
+``make check-handoff-bad`` shows it failing on a damaged copy of the set.

@@ -84,6 +84,13 @@ Scan
   pattern on ``scan_out`` is the pattern shifted in, inverted once per flop of the
   chain. The stitched order of each chain is in the final netlist.
 
+Pins
+----
+
+The `Pin map <pin_map.rst>`_ in ``doc/`` lists every signal port of the block by edge
+and layer, and ``make pin-map`` generates it with ``scripts/pin_map.tcl`` from the
+top's power grid database.
+
 Power
 -----
 

@@ -71,3 +71,26 @@ check-handoff-bad:
 	grep -q "^handoff: mouhoun_sq/mouhoun_sq.gds has no structure sq_tile" $(HANDOFF_BAD).log
 	grep -q "^check_handoff: .* FAIL$$" $(HANDOFF_BAD).log
 	@echo "check-handoff-bad: the bad set failed as expected"
+
+# PIN MAP
+# Every signal port by edge and layer, for chip integration.
+.PHONY: pin-map pin-map-bad
+PIN_MAP = $(OPENROAD) scripts/pin_map.tcl
+
+pin-map: $(TOP)/4_pdn.odb
+	PIN_MAP_ODB=$< PIN_MAP_OUT=doc/pin_map.rst $(PIN_MAP)
+
+# The generator must fail on a copy of the database with the rst_n pin removed
+# and the clk pin moved off the die edge, and must leave no map behind.
+PIN_MAP_BAD ?= $(CHECKS)/pin_map_bad
+pin-map-bad: $(TOP)/4_pdn.odb
+	rm -rf $(PIN_MAP_BAD)
+	mkdir -p $(PIN_MAP_BAD)
+	PIN_MAP_ODB=$< PIN_MAP_BAD_ODB=$(PIN_MAP_BAD)/4_pdn.odb $(OPENROAD) tests/cases/pin_map_damage.tcl \
+	  > $(PIN_MAP_BAD)/damage.log 2>&1
+	! PIN_MAP_ODB=$(PIN_MAP_BAD)/4_pdn.odb PIN_MAP_OUT=$(PIN_MAP_BAD)/pin_map.rst $(PIN_MAP) \
+	  > $(PIN_MAP_BAD)/pin_map.log 2>&1
+	grep -q "^pin_map: port rst_n has no pin shape$$" $(PIN_MAP_BAD)/pin_map.log
+	grep -q "^pin_map: pin of clk at .* is on no die edge$$" $(PIN_MAP_BAD)/pin_map.log
+	test ! -e $(PIN_MAP_BAD)/pin_map.rst
+	@echo "pin-map-bad: the damaged database failed as expected"

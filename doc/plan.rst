@@ -101,7 +101,8 @@ The die is 440 x 165 um. Bumps lie on a 55 um grid at x = 27.5 + 55i and
 y = 27.5 + 55j (i from 0 to 7, j from 0 to 2), 24 in all, with VDD where i + j is
 even. Each tile has a footprint of 110 x 55 um, its outline plus channel, which is two
 bump pitches across and one up. Eight footprints fill the north and south rows, and the
-spine takes the middle row from y = 55 to 110 um.
+spine takes the middle row. Each tile row lies 3.24 um from its die edge, so the spine
+runs from y = 57.24 to 107.73 um.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -134,16 +135,15 @@ Rows, channels and placement
 * The north row is placed R0 and the south row MX, so every tile's pin edge faces
   the spine. Each outline abuts the spine and is centred across its footprint.
 * The plain channels between tiles are 3.3 um across at the estimate, with no cells,
-  within the 12 um limit. The 1.0 um left in each footprint's height is what puts the
-  outline on the spine's row grid; it holds no rows. The floorplan script lets the
-  outline reach 107 x 54 um.
-* The top's port buffers for the north and south edges stand at the spine's edge,
-  beneath their pins. Every port on those edges serves the spine or a tile's pin edge,
-  which faces the spine: the store writes, retire and flush feed the store control,
-  the AXI ports the AXI block, and the tiles' scan ports the scan pins on each tile's
-  spine edge. Their wires cross the tile rows on M7 between the power straps, as they
-  would from a buffer at the die edge, and the buffer then drives only the short
-  wires inside the spine.
+  within the 12 um limit. The floorplan script lets the outline reach 107 x 54 um.
+* Between each tile row and its die edge we keep a 3.24 um strip of eight rows for
+  the buffers of the north and south ports, and the spine gives up the 2.2 um that
+  this takes from each footprint's height. Release-7 tried the buffers at the spine's
+  edge instead, with the tiles 1.08 um from the die edge. Every M3 and M5 pin there
+  had to reach M7 within that gap, in front of the tile's obstruction, and global
+  route overflowed by 1,345 along the store-write pins of the south edge
+  (runs/release_7.rst). From a buffer in the strip the wire crosses the tile rows on
+  M7 between the power straps.
 * Segment ``s`` sits in column ``s >> 1`` (column 0 at the west end) and in the north
   row when ``s`` is odd:
 
@@ -165,7 +165,7 @@ Spine
 From west to east the spine holds the load path (S1 registers, same-cycle bypass, the
 S4 pick groups of columns 0 and 1, S5 results), the store control, the east pick group
 at the middle (x = 220 um), the AXI block and counters, and the drain with its buffer
-at the east end. It is 55 um high because of the bump pitch, not its cell area, and
+at the east end. It is 50.5 um high because of the bump pitch, not its cell area, and
 it is bound by routing. Its cell utilization will be low.
 
 A drain or readout read runs from the east end to the far column and back along the
@@ -190,10 +190,10 @@ total                                                                  1,248
 ==========================================================  =========  ======
 
 The load path's buses alone are about 850 bits, about 900 with their controls. The
-spine's horizontal tracks are 1,145 on M4 (48 nm pitch) and 859 on M6 (64 nm),
-2,004 in all before power straps, and the M6 bands that the tiles leave open add
-about 560 more (below). The worst crossing thus uses about 62% of the spine's
-tracks, or half with the bands. M3, M5 and M7 carry the vertical drops to the tile
+spine's horizontal tracks are 1,052 on M4 (48 nm pitch) and 789 on M6 (64 nm),
+1,841 in all before power straps, and the M6 bands that the tiles leave open add
+about 560 more (below). The worst crossing thus uses about 68% of the spine's
+tracks, or 52% with the bands. M3, M5 and M7 carry the vertical drops to the tile
 pins.
 
 Top pin edges
@@ -212,7 +212,7 @@ AXI4-Lite and ``s_axi_aresetn``                          north  107   above the 
                                                          south
 =======================================================  =====  ====  ===========================
 
-The west and east pins fit within the spine's 55 um of edge, so they never cross a
+The west and east pins fit within the spine's 50.5 um of edge, so they never cross a
 tile. North and south pins reach the spine through the channels and over the tiles on
 M7, where a tile's width holds about 1,660 tracks.
 
@@ -439,13 +439,29 @@ Two of sign-off's mutants survive at the top:
   cycle that is 8.4 million cycles, about 14 minutes at the bench's speed of about
   10,000 cycles a second, against about 40 seconds for all twelve runs, and far
   longer in the gate-level runs.
-  The top bits of the other counters are out of reach for the same reason.
+  The top bits of the other counters are out of reach for the same reason. Loading
+  the counter near its carry from the bench would need a hierarchical reference to
+  its register. The same bench runs on the RTL, on sign-off's flattened RTL for the
+  mutants (the register becomes an escaped name at the top) and on both netlists,
+  where the name is different again, so no one reference builds in all of them.
 * In tile 0, bit 1 of ``first_segment`` inverted in ``segment > first_segment``, the
   start of the search window. The tile loads its segment number from the tie cells
   into a register at every ``clk`` edge, so in tile 0 that register is 0 from the
   first edge on, which lies inside the first core reset. Since ``0 > first_segment``
   is false for every value of ``first_segment``, the inverted bit never changes the
   compare, and the mutant is equivalent. The sign-off proof ran out of time on it.
+
+Flat timing
+~~~~~~~~~~~
+
+``make check-flat`` times both levels' final netlists flat, each tile copy with the
+tile's own extraction, at SS and FF in both modes. The top's SDC counts the port
+budgets from the register nearest the mean clock arrival. Sign-off sees the tiles as
+views and averages only the top's own registers, while the flat netlist holds the
+tiles' 21,000 registers as well. The check therefore reads the SDC with its own
+``top_reference`` in place of ``at_mean_arrival``, which ranks only the registers
+outside the tiles, so that port paths are timed from sign-off's reference and judged
+with the register paths.
 
 RTL freeze
 ----------

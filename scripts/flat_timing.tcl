@@ -152,12 +152,95 @@ if {[dict size $missing]} {
   problem "unannotated drivers: [join $counts {, }] (see $reports/annotation.rpt)"
 }
 
+# PORT REFERENCE
+# Sign-off times the top with the tiles as views, so at_mean_arrival ranks only
+# the top's own registers, and the port budgets count from the one nearest
+# their mean. Here the tiles' 21,000 registers are in the netlist too and would
+# move both. top_reference ranks as at_mean_arrival does, over the registers
+# outside the tiles.
+proc in_tile {path} {
+  global tile_names
+  foreach name $tile_names {
+    if {[string first "$name/" $path] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc top_reference {clock_name} {
+  global run
+  foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[in_tile [get_full_name $pin]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $times $clock_name]} {
+      dict set arrivals $pin [dict get $times $clock_name]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "top_reference: $clock_name reaches no register outside the tiles"
+  }
+  set sums {}
+  dict for {pin corners} $arrivals {
+    dict for {name time} $corners {
+      dict lappend sums $name $time
+    }
+  }
+  set means [dict map {name values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $arrivals {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock_name]} continue
+    set off 0
+    dict for {name time} [dict get $rising $clock_name] {
+      set off [expr {max($off, abs($time - [dict get $means $name]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "top_reference: $clock_name reaches every register outside the tiles inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {name mean} $means {
+    puts [format "%s: %s port reference %s, %.1f from the mean %.1f of %d registers outside the tiles" \
+      $run $clock_name $label [sta::time_sta_ui $off] [sta::time_sta_ui $mean] [dict size $arrivals]]
+  }
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
 # CONSTRAINTS
-# The top's SDC, as sign-off reads it for the mode, with the tree built
+# The top's SDC for the mode, with the tree built, read from a copy whose mode
+# files call top_reference in place of at_mean_arrival
+set sdc_folder [file dirname $::env(FLAT_SDC)]
+set sdc_copy $reports/sdc
+file mkdir $sdc_copy
+file copy -force $::env(FLAT_SDC) $sdc_copy
+set references 0
+foreach source [glob -directory $sdc_folder [file rootname [file tail $::env(FLAT_SDC)]]_*.sdc] {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  incr references [regsub -all {\mat_mean_arrival\M} $text top_reference text]
+  set channel [open $sdc_copy/[file tail $source] w]
+  puts -nonewline $channel $text
+  close $channel
+}
+if {!$references} {
+  problem "no at_mean_arrival in the mode files beside $::env(FLAT_SDC)"
+}
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc_copy/[file tail $::env(FLAT_SDC)]
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
     set_propagated_clock $clock
@@ -238,14 +321,8 @@ if {$crossing_setup > 1e20 || $crossing_hold > 1e20} {
 }
 
 # REGISTER AND PORT PATHS
-# The SDC's port budgets count from the register nearest the mean clock
-# arrival of every register that the run sees. In this run that includes the
-# tiles' 21,000 registers, so the reference is a tile register and not the
-# top's own, and the ports are timed against a different edge than their
-# budgets name. Paths from an input port or to an output port are therefore
-# reported here but judged by the top's sign-off run (slack at SS and FF in
-# both modes, with the tiles' views); the verdict of this run rests on paths
-# from register to register, the tiles' insides and their boundary included.
+# Ports are timed from the top's own reference (above), as in the top's
+# sign-off, and judged with the register paths.
 # Each search's paths are read out before the next search, which frees them.
 # Paths to the output ports come from the register search; input ports have
 # a search of their own.
@@ -291,7 +368,10 @@ foreach {check side} {setup max hold min} {
   }
   if {[llength $port]} {
     lassign $port wns text
-    puts [format "%s port %s wns %.1f at %s (judged by the top's sign-off run)" $run $check $wns $text]
+    puts [format "%s port %s wns %.1f at %s" $run $check $wns $text]
+    if {$wns < 0} {
+      problem "port $check $text"
+    }
   }
 }
 if {[llength $problems]} {

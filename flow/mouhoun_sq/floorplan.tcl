@@ -27,16 +27,14 @@ proc um {value} {
 remove_buffers
 
 # DIE
-# Two rows of four tile footprints of 110 x 55 um, with the spine of the same
-# height between them. Core margins are a row pair and a site step common to
-# the M3 and M5 tracks.
+# Two rows of four tile footprints of 110 x 55 um, with the spine between
+# them. Core margins are a row pair and a site step common to the M3 and M5
+# tracks.
 set footprint_width 110.0
 set footprint_height 55.0
 set columns 4
 set die_width [expr {$columns * $footprint_width}]
 set die_height [expr {3 * $footprint_height}]
-set spine_bottom $footprint_height
-set spine_top [expr {2 * $footprint_height}]
 set margin_x 0.432
 set margin_y 0.54
 
@@ -88,6 +86,17 @@ set tiles [lsort -integer -index 0 $tiles]
 if {[lmap tile $tiles {lindex $tile 0}] ne {0 1 2 3 4 5 6 7}} {
   error "tile segment numbers are [lmap tile $tiles {lindex $tile 0}], not 0 to 7"
 }
+
+# SPINE
+# Each tile row leaves a 3.24 um strip at its die edge, eight rows and a row
+# pair, for the buffers of the north and south ports. With only the 1.08 um
+# that the footprint leaves, every M3 and M5 pin there had to climb to M7 in
+# front of the tile's obstruction, and release-7's global route overflowed
+# by 1,345 along the south edge. The spine takes the rest of the height.
+set tile_height [expr {double([[[lindex $tiles 0 1] getMaster] getHeight]) / $dbu}]
+set edge_strip 3.24
+set spine_bottom [expr {$edge_strip + $tile_height}]
+set spine_top [expr {$die_height - $spine_bottom}]
 
 set step_x 0.432
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
@@ -149,10 +158,9 @@ puts [format "tiles: south row y %.3f to %.3f um, north row y %.3f to %.3f um" \
   [expr {double($north_bottom) / $dbu}] [expr {double($north_top) / $dbu}]]
 
 # ROWS
-# Cells go in the spine. The channels keep no rows, and the tiles' outlines
-# at 52% utilization leave no rows between each tile row and its die edge, so
-# the port buffers of the north and south edges stand at the spine's edge
-# (placement stage). A row pair is left empty beside each tile edge. A rail on the edge itself overlapped the
+# Cells go in the spine and in the rows between each tile row and its die
+# edge, which hold the port buffers. The channels keep no rows. A row pair is
+# left empty beside each tile edge. A rail on the edge itself overlapped the
 # tile's M2 obstruction, and its vias up to M7 were left out there, which cut
 # the spine's first rows off their supply.
 set gap [um [expr {2 * $row_height}]]
@@ -341,8 +349,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # WELL TAPS
-# No halo around the tiles: the default would cut the spine's first rows
-# where they pass a tile.
+# No halo around the tiles: the default would cut the spine's first rows and
+# the die-edge rows where they pass a tile.
 tapcell \
   -distance 25 \
   -halo_width_x 0 \

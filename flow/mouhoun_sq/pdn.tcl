@@ -36,7 +36,7 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$strap_pit
 
 # M7 STRAPS
 # VDD and VSS pairs on the same 11 um pitch, between the M9 straps. They drop
-# to the tiles' M6 pins and, in the spine, straight to
+# to the tiles' M6 pins and, in the spine and the die-edge rows, straight to
 # the M2 rails, so the spine keeps M3 to M6 for its buses.
 set m7_width 0.544
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$strap_pitch - $m7_width}] \

@@ -65,38 +65,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # report stage reads the constraints afresh and holds it again.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 buffer_ports -inputs -outputs
-
-# The tile outlines reach the die's north and south edges, so the port
-# buffers of those edges stand at the spine's edge beneath their pins, where
-# the store control, the AXI block and the tiles' scan pins that they serve
-# lie. Their wires cross the tile rows on M7, between the power straps.
-set rows_bottom ""
-set rows_top ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set rows_bottom [expr {$rows_bottom eq "" ? [$box yMin] : min($rows_bottom, [$box yMin])}]
-  set rows_top [expr {$rows_top eq "" ? [$box yMax] : max($rows_top, [$box yMax])}]
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  if {$y < $rows_bottom} {
-    $inst setLocation $x $rows_bottom
-    incr moved
-  } elseif {$y + $height > $rows_top} {
-    $inst setLocation $x [expr {$rows_top - $height}]
-    incr moved
-  }
-}
-puts "port buffers: [expr {[llength [$block getInsts]] - [dict size $before]}], $moved moved to the spine's edge"
 estimate_parasitics -placement
 repair_design
 

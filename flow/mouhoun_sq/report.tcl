@@ -55,8 +55,17 @@ set flavours [dict create]
 set cell_area 0.0
 set spine_area 0.0
 set tile_area 0.0
-set spine_bottom [expr {round(55.0 * $dbu)}]
-set spine_top [expr {round(110.0 * $dbu)}]
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

@@ -44,4 +44,9 @@ release-5   mouhoun_sq  global rt.   -109.5    -1,294    +7.5 FF   0         -- 
 release-5b  mouhoun_sq  global rt.   -27.4     -62       +7.5 FF   0         --     --           release_5
 release-5b  mouhoun_sq  det. route   +38.6     0         -0.4 FF   --        0      --           release_5
 release-5b  mouhoun_sq  sign-off     +51.5     0         -35.1     --        pass   3,864        release_5
+release-6   sq_tile     global rt.   -2.3      -2.3      +10.1 FF  0         --     --           release_6
+release-7   sq_tile     global rt.   -2.3      -2.3      +10.1 FF  0         --     --           release_7
+release-7   sq_tile     ECO          +8.3      0         +7.4 FF   --        0      3,314        release_7
+release-7   sq_tile     sign-off     +8.3      0         +7.4      --        pass   3,314        release_7
+release-7   mouhoun_sq  global rt.   --        --        --        1,345     --     --           release_7
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

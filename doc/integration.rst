@@ -62,6 +62,21 @@ Clock controller
 * The AXI master must run on a clock with the edges of ``axi_clk``. The AXI ports have
   1.1 ns each way against ``axi_clk``.
 
+The port budgets (plan, section Port budgets) count from the mean clock arrival at
+the top's own registers, so the chip's clock must reach ``clk`` early by that
+insertion delay for the budgets to hold against its own registers:
+
+======  ============  ==========  ==========
+Corner  Mean (ps)     Earliest    Latest
+======  ============  ==========  ==========
+SS      577.2         527.3       664.2
+TT      428.3         392.4       491.1
+FF      344.4         316.1       396.7
+======  ============  ==========  ==========
+
+The figures are the routed top's in release-8, from ``clk`` to the clock pins of
+its 3,540 own registers, with the flow's extraction.
+
 Resets
 ------
 

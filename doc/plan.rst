@@ -142,8 +142,8 @@ Rows, channels and placement
   edge instead, with the tiles 1.08 um from the die edge. Every M3 and M5 pin there
   had to reach M7 within that gap, in front of the tile's obstruction, and global
   route overflowed by 1,345 along the store-write pins of the south edge
-  (runs/release_7.rst). From a buffer in the strip the wire crosses the tile rows on
-  M7 between the power straps.
+  (runs/release_7.rst). From a buffer in the strip the wire runs along the strip to
+  a channel or crosses the tile rows on M7.
 * Segment ``s`` sits in column ``s >> 1`` (column 0 at the west end) and in the north
   row when ``s`` is odd:
 
@@ -231,9 +231,10 @@ Layers
 Power grid and bumps
 --------------------
 
-The spine's centre line (y = 82.5 um) is a bump row. Every tile, mirrored or not,
-therefore has its VDD bump at (27.5, 27.5) and its VSS bump at (82.5, 27.5) in its
-footprint, and all instances share one grid pattern. A footprint 55 um across would
+The spine's centre line (y = 82.5 um) is a bump row, and the two tile rows lie
+symmetrically about it. Every tile, mirrored or not, therefore has its VDD bump
+25.8 um and its VSS bump 80.8 um from its west edge, both 29.8 um from its pin edge,
+and all instances share one grid pattern. A footprint 55 um across would
 swap the rails between neighbours, which is why the tiles are wide rather than tall.
 
 * M9 straps run under each bump column and M8 straps under each bump row, in VDD and

@@ -99,6 +99,18 @@ Scan
   pattern on ``scan_out`` is the pattern shifted in, inverted once per flop of the
   chain. The stitched order of each chain is in the final netlist.
 
+=============  ===========================  ==========  ================
+Chains         Flops                        Length      Inversion
+=============  ===========================  ==========  ================
+8s to 8s+7     tile of segment s (s = 0-7)  336 (the    none (even
+                                            eighth 332) length)
+64 to 72       the top's own, west to east  365         inverted
+73             the top's own, east end      362         none
+=============  ===========================  ==========  ================
+
+The lengths and the inversion at ``scan_out`` are those of release-8's final
+netlists, where every chain shifted in simulation.
+
 Pins
 ----
 
@@ -114,9 +126,9 @@ VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power lay
 are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
 straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
 those points, so the package and bump drop are the chip's. The grid is sized for
-12 mA a bump at 1.25 times the peak workload, until the first sign-off power figure
-replaces this estimate (plan, section Power grid and bumps). The chip must route no
-signal over the block on M8 or M9.
+12 mA a bump at 1.25 times the peak workload. Release-8's sign-off gives 68.95 mW at
+TT in the workload (each tile 6.23 mW), which is 8.2 mA a VDD bump at 0.7 V and
+10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
 
 Hand-off views
 --------------
@@ -172,3 +184,16 @@ that is missing or empty, and on one that is plainly another:
 * an SDC that creates no clock or sources a file that is not there
 
 ``make check-handoff-bad`` shows it failing on a damaged copy of the set.
+
+Known limits
+------------
+
+* The top's hold margin is small at the fast corner (+1.5 ps in shift, +1.9 ps in
+  ``func``), so the chip's clock must arrive with the insertion delay above and its
+  own skew to the block's port registers kept within the budgets.
+* ``scan_en`` is held at 0 in ``func`` timing. Shift is signed off at 100 MHz only.
+* The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+  so they need that file where they are read.
+* The kit has one set of extraction rules, so the SPEF files of the three corners
+  carry the same parasitics (142.3 pF of wire on the top at each).
+

@@ -71,6 +71,10 @@ pointers at 0.
 Load search
 -----------
 
+Each of the three load ports takes a request in every cycle, and its result leaves the
+block exactly 5 cycles later. Release 1.0's testbench measured 3.000 searches a cycle
+and a latency of 5 for every load, on the RTL and on both final netlists.
+
 ==================  =====  ===  ===============================================
 Port                Width  Dir  Meaning
 ==================  =====  ===  ===============================================

@@ -483,3 +483,32 @@ runs/runs.rst) called for no change to the RTL:
 
 A later RTL change needs its reason from a report, a review finding or a failing
 test, named in its commit message.
+
+Results of release 1.0
+----------------------
+
+Release 1.0 is commit 93abad0, and its figures come from release-8, one
+``make signoff`` from a fresh clone with an empty build folder (runs/release_8.rst).
+
+=================================  ==========================  ==========================
+Figure                             ``sq_tile``                 ``mouhoun_sq``
+=================================  ==========================  ==========================
+sign-off                           SIGNOFF PASS                SIGNOFF PASS
+setup WNS at SS, ``func``          +8.3 ps                     +35.4 ps
+hold WNS, worst corner and mode    +7.4 ps (FF)                +1.5 ps (FF, ``shift``)
+cells after synthesis              22,399                      21,452 (183,875 placed
+                                                               over both levels)
+outline                            106.70 x 54.00 um, 52.0%    440 x 165 um
+power in the workload at TT        6.23 mW                     68.95 mW
+static drop, own share             0.284%                      1.04%
+SLVT share, routed                 16.2%                       19.2%
+scan chains, longest               336                         365
+=================================  ==========================  ==========================
+
+What was run: the sign-off command at both levels with every check it makes, and the
+project's own checks (targets, scan shift through all 74 chains on the final netlists,
+the four-state simulation, flat timing at SS and FF in both modes, and the drop per
+tile instance), each with its bad input. What was not run: antenna checks, since the
+kit's technology file has no antenna rules, and no timing with more than one set of
+extraction rules, since the kit has one. The gate-level runs use cells without delays,
+so glitch power is left out of the power figure.

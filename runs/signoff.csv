@@ -6,18 +6,18 @@ mouhoun_sq,bench_searches_per_cycle,3
 mouhoun_sq,bench_store_writes_per_cycle,1
 mouhoun_sq,bench_workload_end_ns,1976.1
 mouhoun_sq,bench_workload_start_ns,212.1
-mouhoun_sq,cell_area_um2,3932.44
+mouhoun_sq,cell_area_um2,3846.8
 mouhoun_sq,core_area_um2,71968.7
 mouhoun_sq,die_area_um2,72600
 mouhoun_sq,excepted_endpoints,0
 mouhoun_sq,exceptions,1
-mouhoun_sq,hold_slack_ns,0.007998
+mouhoun_sq,hold_slack_ns,0.001526
 mouhoun_sq,period_ns,1.176
-mouhoun_sq,power_mw,71.3158
-mouhoun_sq,setup_slack_ns,0.029085
+mouhoun_sq,power_mw,68.9523
+mouhoun_sq,setup_slack_ns,0.035372
 mouhoun_sq,synth_cells,21452
 mouhoun_sq,timed_endpoints,26753
-mouhoun_sq,wire_length_um,783057
+mouhoun_sq,wire_length_um,775591
 sq_tile,bench_cycles,2100
 sq_tile,bench_drains_per_cycle,1
 sq_tile,bench_load_latency_max,5
@@ -25,15 +25,15 @@ sq_tile,bench_searches_per_cycle,3
 sq_tile,bench_store_writes_per_cycle,1
 sq_tile,bench_workload_end_ns,1976.1
 sq_tile,bench_workload_start_ns,212.1
-sq_tile,cell_area_um2,3306.26
-sq_tile,core_area_um2,5218.94
-sq_tile,die_area_um2,5374.77
+sq_tile,cell_area_um2,3313.86
+sq_tile,core_area_um2,5601.05
+sq_tile,die_area_um2,5762.02
 sq_tile,excepted_endpoints,0
 sq_tile,exceptions,1
-sq_tile,hold_slack_ns,0.00369
+sq_tile,hold_slack_ns,0.00741
 sq_tile,period_ns,1.176
-sq_tile,power_mw,6.27547
-sq_tile,setup_slack_ns,0.00827
+sq_tile,power_mw,6.23241
+sq_tile,setup_slack_ns,0.008314
 sq_tile,synth_cells,22399
 sq_tile,timed_endpoints,14290
-sq_tile,wire_length_um,258992
+sq_tile,wire_length_um,251927

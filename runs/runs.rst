@@ -49,4 +49,9 @@ release-7   sq_tile     global rt.   -2.3      -2.3      +10.1 FF  0         -- 
 release-7   sq_tile     ECO          +8.3      0         +7.4 FF   --        0      3,314        release_7
 release-7   sq_tile     sign-off     +8.3      0         +7.4      --        pass   3,314        release_7
 release-7   mouhoun_sq  global rt.   --        --        --        1,345     --     --           release_7
+top-e2      mouhoun_sq  global rt.   -14.4     -38.9     +5.9 FF   0         --     --           release_8
+release-8   sq_tile     sign-off     +8.3      0         +7.4      --        pass   3,314        release_8
+release-8   mouhoun_sq  global rt.   -14.4     -38.9     +5.9 FF   0         --     --           release_8
+release-8   mouhoun_sq  det. route   +35.4     0         +1.9 FF   --        0      --           release_8
+release-8   mouhoun_sq  sign-off     +35.4     0         +1.5      --        pass   3,847        release_8
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

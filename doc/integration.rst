@@ -99,14 +99,15 @@ Scan
   pattern on ``scan_out`` is the pattern shifted in, inverted once per flop of the
   chain. The stitched order of each chain is in the final netlist.
 
-=============  ===========================  ==========  ================
-Chains         Flops                        Length      Inversion
-=============  ===========================  ==========  ================
-8s to 8s+7     tile of segment s (s = 0-7)  336 (the    none (even
-                                            eighth 332) length)
-64 to 72       the top's own, west to east  365         inverted
-73             the top's own, east end      362         none
-=============  ===========================  ==========  ================
+=============  ===========================  ============  ===========
+Chains         Flops                        Length        At scan_out
+=============  ===========================  ============  ===========
+8s to 8s+7     tile of segment s (s = 0-7)  336, the      as shifted
+                                            eighth 332    in
+64 to 72       the top's own, west to east  365           inverted
+73             the top's own, east end      362           as shifted
+                                                          in
+=============  ===========================  ============  ===========
 
 The lengths and the inversion at ``scan_out`` are those of release-8's final
 netlists, where every chain shifted in simulation.

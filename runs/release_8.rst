@@ -35,8 +35,11 @@ registers::
 The make ended with ``signoff: failed: none``. Every project check passed on the same
 build, each bad input failed as it must::
 
-  TARGETS PASS (sq_tile at floorplan: utilization 52.0% of the core; and final)
-  TARGETS PASS (mouhoun_sq at floorplan and final)
+  PASS utilization                  52.0% of the core at floorplan (limit 52%)
+  TARGETS PASS
+  TARGETS PASS
+  TARGETS PASS
+  TARGETS PASS
   scan_shift: 8 chains passed, 0 failed
   scan_shift: 74 chains passed, 0 failed
   fourstate: PASS
@@ -138,18 +141,18 @@ Exit criteria
    seed=1, its measured window from 212.1 to 1976.1 ns); the top's drop at each
    instance and the tile's own are added, then scaled by 1.25:
 
-====================  =============================  =============================
-Tile instance         VDD: top + tile, x1.25         VSS: top + tile, x1.25
-====================  =============================  =============================
-g_segment[0].u_tile   7.28 + 1.99 mV, 11.58 mV 1.65%  3.15 + 1.87 mV, 6.28 mV 0.90%
-g_segment[1].u_tile   7.25 + 1.99 mV, 11.55 mV 1.65%  3.17 + 1.87 mV, 6.31 mV 0.90%
-g_segment[2].u_tile   7.29 + 1.99 mV, 11.59 mV 1.66%  3.20 + 1.87 mV, 6.34 mV 0.91%
-g_segment[3].u_tile   7.26 + 1.99 mV, 11.56 mV 1.65%  3.19 + 1.87 mV, 6.33 mV 0.90%
-g_segment[4].u_tile   7.29 + 1.99 mV, 11.59 mV 1.66%  3.19 + 1.87 mV, 6.33 mV 0.90%
-g_segment[5].u_tile   7.26 + 1.99 mV, 11.56 mV 1.65%  3.19 + 1.87 mV, 6.33 mV 0.90%
-g_segment[6].u_tile   7.28 + 1.99 mV, 11.58 mV 1.65%  3.16 + 1.87 mV, 6.30 mV 0.90%
-g_segment[7].u_tile   7.26 + 1.99 mV, 11.55 mV 1.65%  3.18 + 1.87 mV, 6.32 mV 0.90%
-====================  =============================  =============================
+   ====================  ==================================  ==================================
+   Tile instance         VDD: top + tile, x1.25              VSS: top + tile, x1.25
+   ====================  ==================================  ==================================
+   g_segment[0].u_tile   7.28 + 1.99 mV, 11.58 mV 1.65%      3.15 + 1.87 mV, 6.28 mV 0.90%
+   g_segment[1].u_tile   7.25 + 1.99 mV, 11.55 mV 1.65%      3.17 + 1.87 mV, 6.31 mV 0.90%
+   g_segment[2].u_tile   7.29 + 1.99 mV, 11.59 mV 1.66%      3.20 + 1.87 mV, 6.34 mV 0.91%
+   g_segment[3].u_tile   7.26 + 1.99 mV, 11.56 mV 1.65%      3.19 + 1.87 mV, 6.33 mV 0.90%
+   g_segment[4].u_tile   7.29 + 1.99 mV, 11.59 mV 1.66%      3.19 + 1.87 mV, 6.33 mV 0.90%
+   g_segment[5].u_tile   7.26 + 1.99 mV, 11.56 mV 1.65%      3.19 + 1.87 mV, 6.33 mV 0.90%
+   g_segment[6].u_tile   7.28 + 1.99 mV, 11.58 mV 1.65%      3.16 + 1.87 mV, 6.30 mV 0.90%
+   g_segment[7].u_tile   7.26 + 1.99 mV, 11.55 mV 1.65%      3.18 + 1.87 mV, 6.32 mV 0.90%
+   ====================  ==================================  ==================================
 
    Worst 1.66% (VDD, segments 2 and 4).
 3. The testbench on the final netlists. Sign-off's gate-level runs pass on the top's
@@ -198,3 +201,4 @@ views too), sign-off's SPEF at each corner and the SDC of each mode.
 
 Not run in this build: antenna checks (the kit has no antenna rules) and timing on
 more than one set of extraction rules (the kit has one).
+

@@ -14,6 +14,8 @@ export QT_QPA_PLATFORM = offscreen
 OPENROAD   = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 STAGE_HASH = flow/common/stage_hash.sh
 KIT_TCL    = flow/common/asap7.tcl flow/common/scan.tcl
+# Each stage that legalizes mirrors its result in a session of its own.
+MIRROR_TCL = flow/common/mirror.tcl
 
 # The platform sets its own DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
@@ -74,10 +76,12 @@ $(TILE)/4_pdn.odb: $(TILE)/hash/pdn | $(TILE)/logs
 
 # placement, chain stitching and design repair
 $(TILE)/hash/place: FORCE $(TILE)/4_pdn.odb
-	@$(STAGE_HASH) $@ $(TILE)/4_pdn.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL)
+	@$(STAGE_HASH) $@ $(TILE)/4_pdn.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL) \
+	  $(MIRROR_TCL)
 
 $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 	$(OPENROAD) $(TILE_FLOW)/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
+	ODB=$@ $(OPENROAD) $(MIRROR_TCL) 2>&1 | tee -a $(TILE)/logs/5_place.log
 
 # CLOCK TREE TO FINAL DATABASE
 # Both levels run the same stages, each with its own settings file. $(1) is
@@ -92,13 +96,15 @@ SESSIONS = input=$(4); for corners in $(1); do \
 
 define PHYSICAL_STAGES
 $(1)/hash/cts: FORCE $(1)/5_place.odb
-	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3) "SESSIONS=$(4)" $(5)
+	@$$(STAGE_HASH) $$@ $(1)/5_place.odb flow/common/clock_tree.tcl flow/common/cts.tcl $(3) "SESSIONS=$(4)" $(5) \
+	  $$(MIRROR_TCL)
 
 $(1)/6_cts.odb: $(1)/hash/cts | $(1)/logs
 	$(2) flow/common/clock_tree.tcl 2>&1 | tee $(1)/logs/6_1_tree.log
 	$(if $(5),$(2) $(5) 2>&1 | tee $(1)/logs/6_1_skew.log)
 	rm -f $(1)/logs/6_cts.log
 	$$(call SESSIONS,$(4),$(2),flow/common/cts.tcl,$(1)/6_1_tree.odb,$(1)/6_cts.odb,$(1)/logs/6_cts.log)
+	ODB=$$@ $(2) $$(MIRROR_TCL) 2>&1 | tee -a $(1)/logs/6_cts.log
 
 $(1)/hash/grt: FORCE $(1)/6_cts.odb
 	@$$(STAGE_HASH) $$@ $(1)/6_cts.odb flow/common/grt.tcl flow/common/grt_open.tcl flow/common/grt_slew.tcl \

@@ -24,8 +24,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # DETAILED PLACEMENT
+# Mirroring follows once the last session has written the stage's database, in
+# a session of its own (flow/common/mirror.tcl), so the reports below are from
+# before it.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $build/6_cts.odb

@@ -113,10 +113,13 @@ proc write_swapped {input swaps output} {
 # routes again ignore all the others. Routing every net again does not serve
 # either: a fresh global route of release-2's final placement, wires removed,
 # was still in its overflow iterations after 17 minutes.
+# Hold is judged with the same margin as at the entry: a session that read
+# +1.0 ps of hold here once passed it on, since this test took any hold at or
+# above zero as met.
 set hold [corner_worst_slack $corners min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-if {$hold >= 0.0 && $slews == 0 && $caps == 0} {
+if {$hold >= $margin && $slews == 0 && $caps == 0} {
   puts "ECO: no hold, slew or capacitance miss, so no new cells; what is left:"
   slack_met $corners $margin
   write_swapped [stage_input $build/7_route.odb] $swaps $build/8_eco.odb
@@ -135,7 +138,7 @@ if {$slews + $caps > 0} {
   puts "after slew and capacitance repair"
   slack_met $corners $margin
 }
-if {[corner_worst_slack $corners min] < 0.0} {
+if {[corner_worst_slack $corners min] < $margin} {
   repair_timing -hold -hold_margin 8 -verbose
 }
 

@@ -64,12 +64,37 @@ proc repair_slew_on_route {congestion} {
     capacitance violations [sta::max_capacitance_violation_count]"
 }
 
+# HOLD MARGIN AFTER THE LAST GLOBAL ROUTE
+# The global route stage repairs hold with 10 ps in hand, then legalizes every
+# cell and routes again, and detailed routing then reads hold lower still. So
+# each session repairs hold again here, on the last global route, up to the
+# level's grt_hold_margin (10 ps unless its setup.tcl says otherwise), with
+# only the new cells legalized.
+if {![info exists grt_hold_margin]} {
+  set grt_hold_margin 10
+}
+proc repair_hold_on_route {congestion} {
+  set hold [corner_worst_slack $::corners min]
+  puts [format "hold before the margin repair %.1f ps, margin %.1f ps" $hold $::grt_hold_margin]
+  if {$hold >= $::grt_hold_margin} return
+  set before [cell_masters]
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin $::grt_hold_margin -verbose
+  legalize_new_cells $before
+  global_route -end_incremental -congestion_iterations 100 -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  puts "after the hold margin repair at [now]"
+  report_corner_slack $::corners
+}
+
 # The routes of the stage's sessions stand in the database as guides, and
 # the first estimate loads them.
 estimate_parasitics -global_routing
 puts "global route, before the slew repair"
 report_corner_slack $corners
 repair_slew_on_route $congestion
+repair_hold_on_route $congestion
 
 write_db $build/7_grt.odb
 

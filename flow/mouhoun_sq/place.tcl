@@ -70,8 +70,8 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
+# Mirroring follows in a session of its own (flow/common/mirror.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db build/mouhoun_sq/5_place.odb

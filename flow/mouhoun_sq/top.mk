@@ -60,10 +60,11 @@ $(TOP)/4_pdn.odb: $(TOP)/hash/pdn
 
 # placement, chain stitching and design repair
 $(TOP)/hash/place: FORCE $(TOP)/4_pdn.odb
-	@$(STAGE_HASH) $@ $(TOP)/4_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC) $(KIT_TCL) $(TOP_TILE_LIB)
+	@$(STAGE_HASH) $@ $(TOP)/4_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC) $(KIT_TCL) $(TOP_TILE_LIB) $(MIRROR_TCL)
 
 $(TOP)/5_place.odb: $(TOP)/hash/place
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log
+	ODB=$@ $(TOP_OPENROAD) $(MIRROR_TCL) 2>&1 | tee -a $(TOP)/logs/5_place.log
 
 # timing at SS in func, cell counts, utilization and a layout picture
 $(TOP)/hash/report: FORCE $(TOP)/5_place.odb

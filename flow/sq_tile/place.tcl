@@ -25,8 +25,9 @@ buffer_ports -inputs -outputs
 repair_design
 
 # DETAILED PLACEMENT
+# Mirroring follows in a session of its own (flow/common/mirror.tcl), so the
+# reports below are from before it.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db build/sq_tile/5_place.odb

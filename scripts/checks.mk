@@ -57,3 +57,20 @@ check-fourstate-bad: $(FOURSTATE)/mouhoun_sq_fourstate.vvp
 	grep -q "^fourstate: FAIL" $(FOURSTATE)/fourstate_bad.log
 	! grep -q "^fourstate: PASS" $(FOURSTATE)/fourstate_bad.log
 	@echo "check-fourstate-bad: failed as expected"
+
+# REPEATABILITY
+# Two builds of the same commit, each made in a checkout of its own, compared
+# stage by stage (scripts/compare_builds.py): OTHER_BUILD names the other
+# build folder. The comparison must fail on a copy of this build's placement
+# with one cell mirrored.
+.PHONY: compare-builds compare-builds-bad
+OTHER_BUILD ?=
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "compare-builds: set OTHER_BUILD to the other build folder"; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER_BUILD) $(CHECKS)/compare --jobs $(THREADS)
+
+compare-builds-bad:
+	! python3 scripts/compare_builds.py build build $(CHECKS)/compare_bad --jobs $(THREADS) \
+	  --tamper mouhoun_sq/5_place=tests/cases/compare_flip_cell.tcl > $(CHECKS)/compare_bad.log 2>&1
+	grep -q "^mouhoun_sq  first difference 5_place (DEF)" $(CHECKS)/compare_bad.log
+	@echo "compare-builds-bad: the mirrored cell was found"

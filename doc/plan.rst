@@ -361,6 +361,58 @@ corners loaded, OpenSTA gives the generated ``axi_clk`` the slow corner's source
 latency at the fast corner too, and hold repair then chases misses that do not
 exist. The tile has no generated clock and is repaired at SS, TT and FF together.
 
+Repeatable builds
+-----------------
+
+Every stage of the physical flow runs at a pinned thread count (``FLOW_THREADS``, 8),
+and its result must repeat exactly from the same commit, in any checkout folder and
+under any environment. Release 1.0 did not: a rebuild in another folder gave another
+top (runs/reproducibility.rst). Synthesis, floorplan, scan and power grid repeated;
+the first stage to part was the top's placement, and within it only the last step,
+``optimize_mirroring``::
+
+    [INFO DPL-0020] Mirrored 9969 instances     (release-8's folder)
+    [INFO DPL-0020] Mirrored 9968 instances     (another folder)
+
+One flop, ``u_load_path/u_pick_west1/pick_data[49]``, stood in orientation ``FS``
+instead of ``S``, and every later stage followed from there. The same placement
+session, run on this machine in a folder named as release-8's, gave release-8's
+placement exactly, so the result follows the folder, not the machine. The step
+judges each candidate on net boxes that earlier flips have changed, and the order of
+the nets comes from a hash table keyed by their addresses (the public source of the
+detailed placer keeps the boxes in a map keyed by the nets' pointers). In a long
+session the addresses of nets made by buffering and repair depend on everything
+allocated before them, the folder's path among it.
+
+So no stage mirrors inside a long session. The tile's and the top's placement and the
+clock tree stage write their databases unmirrored, and ``flow/common/mirror.tcl``
+then reads the database alone and mirrors it. Run so on release-8's unmirrored top
+placement, the step gave one result in nine sessions, in four folders of different
+names and lengths, under three environments. ``make compare-builds
+OTHER_BUILD=FOLDER`` compares two builds stage by stage (each stage database written
+as DEF and as a netlist, the final views, each stage log's figure lines and
+sign-off's figures) and names the first stage that differs; ``make
+compare-builds-bad`` shows that it fails on a placement with one cell mirrored.
+
+Hold margins
+------------
+
+Sign-off times hold at FF with 8 ps of hold uncertainty and 5% OCV, as the
+constraints give them; the flow repairs hold with margins above that, since each
+later stage reads it lower:
+
+* the clock tree stage and the global route stage repair to 10 ps;
+* the global route stage then legalizes every cell and routes again. On release-8's
+  top this took the fast corner from +10.0 ps to +3.7 ps, detailed routing then to
+  +1.9 ps on the flow's extraction, and sign-off read +1.5 ps (``shift``); the rebuild
+  read +1.0 ps. So the slew repair session after the last global route repairs hold
+  again, moving only its new cells, to 12 ps at the top and 10 ps in the tile:
+  12 ps covers the 4.0 ps lost from there to the extraction, the 0.4 ps between the
+  flow's extraction and sign-off's, and the 1.4 ps by which the rebuild's global route
+  read below release-8's;
+* the ECO stage takes hold as met at 5 ps, in both its entry test and its new-cell
+  step, and then repairs to 8 ps.
+
 Scan
 ----
 

@@ -387,7 +387,7 @@ allocated before them, the folder's path among it.
 So no stage mirrors inside a long session. The tile's and the top's placement and the
 clock tree stage write their databases unmirrored, and ``flow/common/mirror.tcl``
 then reads the database alone and mirrors it. Run so on release-8's unmirrored top
-placement, the step gave one result in nine sessions, in four folders of different
+placement, the step gave one result in nine sessions, in five folders of different
 names and lengths, under three environments. ``make compare-builds
 OTHER_BUILD=FOLDER`` compares two builds stage by stage (each stage database written
 as DEF and as a netlist, the final views, each stage log's figure lines and

@@ -9,7 +9,7 @@
 # ("Mirrored 9969 instances"), and in a folder of another name gave
 # "Mirrored 9968 instances", one sequential cell in another orientation, and
 # a different design from there on. Run alone on a database just read, the
-# step gave the same result in nine sessions in four folders and under three
+# step gave the same result in nine sessions in five folders and under three
 # environments (see the reproducibility record in runs/). So each stage that
 # legalizes writes its database unmirrored, and this session mirrors it in
 # place. ODB names the database.

@@ -12,7 +12,9 @@ For each level, in flow order, the script compares
     dates zeroed (KLayout writes the time of writing there);
   - the figure lines of each stage's log (slack, repair counts, placement and
     routing figures), with clock times and memory figures taken out;
-  - sign-off's figures and verdict in build/signoff/LEVEL/report.json.
+  - sign-off's figures and verdict in build/signoff/LEVEL/report.json, but
+    for the figures that time the run itself (their names end in _s, such
+    as rtl_simulation_s), which are left out.
 It prints one line per item, SAME or DIFFERENT (or MISSING when either build
 lacks it), names the first stage of each level that differs, and exits with 1
 if anything differs or is missing. --tamper runs SCRIPT on side B's copy of
@@ -195,8 +197,10 @@ def main():
             if os.path.exists(path):
                 with open(path) as stream:
                     report = json.load(stream)
+                figures = {key: value for key, value in (report.get("figures") or {}).items()
+                           if not key.endswith("_s")}
                 found.append(json.dumps({"verdict": report.get("verdict"),
-                                         "figures": report.get("figures")}, sort_keys=True))
+                                         "figures": figures}, sort_keys=True))
             else:
                 found.append(None)
         detail = ""

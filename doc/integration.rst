@@ -69,13 +69,15 @@ insertion delay for the budgets to hold against its own registers:
 ======  ============  ==========  ==========
 Corner  Mean (ps)     Earliest    Latest
 ======  ============  ==========  ==========
-SS      577.2         527.3       664.2
-TT      428.3         392.4       491.1
-FF      344.4         316.1       396.7
+SS      574.9         527.4       660.1
+TT      426.8         392.7       491.5
+FF      343.3         316.5       397.1
 ======  ============  ==========  ==========
 
-The figures are the routed top's in release-8, from ``clk`` to the clock pins of
-its 3,540 own registers, with the flow's extraction.
+The figures are the routed top's in release-9 (release 1.0.1), from ``clk`` to the
+clock pins of its 3,540 own registers, with the flow's extraction, one corner a
+session (``make insertion-delay``). Release 1.0's top (release-8) read 577.2, 428.3
+and 344.4 ps.
 
 Resets
 ------
@@ -109,8 +111,9 @@ Chains         Flops                        Length        At scan_out
                                                           in
 =============  ===========================  ============  ===========
 
-The lengths and the inversion at ``scan_out`` are those of release-8's final
-netlists, where every chain shifted in simulation.
+The lengths and the inversion at ``scan_out`` are those of release-9's final
+netlists (release 1.0.1), where every chain shifted in simulation; release-8's were
+the same.
 
 Pins
 ----
@@ -127,9 +130,9 @@ VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power lay
 are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
 straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
 those points, so the package and bump drop are the chip's. The grid is sized for
-12 mA a bump at 1.25 times the peak workload. Release-8's sign-off gives 68.95 mW at
-TT in the workload (each tile 6.23 mW), which is 8.2 mA a VDD bump at 0.7 V and
-10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
+12 mA a bump at 1.25 times the peak workload. Release-9's sign-off (release 1.0.1)
+gives 68.94 mW at TT in the workload (each tile 6.23 mW), which is 8.2 mA a VDD bump
+at 0.7 V and 10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
 
 Hand-off views
 --------------
@@ -189,12 +192,14 @@ that is missing or empty, and on one that is plainly another:
 Known limits
 ------------
 
-* The top's hold margin is small at the fast corner (+1.5 ps in shift, +1.9 ps in
-  ``func``), so the chip's clock must arrive with the insertion delay above and its
-  own skew to the block's port registers kept within the budgets.
+* The top's hold margin at the fast corner is +8.2 ps in both modes at release 1.0.1
+  (it was +1.5 ps in shift and +1.9 ps in ``func`` at release 1.0), inside the
+  constraints' 8 ps of hold uncertainty, so the chip's clock must arrive with the
+  insertion delay above and its own skew to the block's port registers kept within
+  the budgets.
 * ``scan_en`` is held at 0 in ``func`` timing. Shift is signed off at 100 MHz only.
 * The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
   so they need that file where they are read.
 * The kit has one set of extraction rules, so the SPEF files of the three corners
-  carry the same parasitics (142.3 pF of wire on the top at each).
+  carry the same parasitics (141.9 pF of wire on the top at each in release 1.0.1).
 

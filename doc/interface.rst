@@ -73,7 +73,8 @@ Load search
 
 Each of the three load ports takes a request in every cycle, and its result leaves the
 block exactly 5 cycles later. Release 1.0's testbench measured 3.000 searches a cycle
-and a latency of 5 for every load, on the RTL and on both final netlists.
+and a latency of 5 for every load, on the RTL and on both final netlists, and release
+1.0.1's final netlists gave the same.
 
 ==================  =====  ===  ===============================================
 Port                Width  Dir  Meaning

@@ -54,4 +54,12 @@ release-8   sq_tile     sign-off     +8.3      0         +7.4      --        pas
 release-8   mouhoun_sq  global rt.   -14.4     -38.9     +5.9 FF   0         --     --           release_8
 release-8   mouhoun_sq  det. route   +35.4     0         +1.9 FF   --        0      --           release_8
 release-8   mouhoun_sq  sign-off     +35.4     0         +1.5      --        pass   3,847        release_8
+rebuild     mouhoun_sq  global rt.   -17.6     -24.1     +4.5 FF   0         --     --           reproducibility
+rebuild     mouhoun_sq  sign-off     +23.8     0         +1.0      --        pass   3,841        reproducibility
+repA        mouhoun_sq  placement    --        --        --        --        --     --           reproducibility
+release-9   sq_tile     sign-off     +8.3      0         +7.4      --        pass   3,314        release_9
+release-9   mouhoun_sq  global rt.   -11.6     -11.6     +12.0 FF  0         --     --           release_9
+release-9   mouhoun_sq  det. route   +33.5     0         +1.7 FF   --        0      --           release_9
+release-9   mouhoun_sq  ECO          +33.5     0         +8.0 FF   --        0      --           release_9
+release-9   mouhoun_sq  sign-off     +33.5     0         +8.2      --        pass   3,865        release_9
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -6,18 +6,18 @@ mouhoun_sq,bench_searches_per_cycle,3
 mouhoun_sq,bench_store_writes_per_cycle,1
 mouhoun_sq,bench_workload_end_ns,1976.1
 mouhoun_sq,bench_workload_start_ns,212.1
-mouhoun_sq,cell_area_um2,3846.8
+mouhoun_sq,cell_area_um2,3864.72
 mouhoun_sq,core_area_um2,71968.7
 mouhoun_sq,die_area_um2,72600
 mouhoun_sq,excepted_endpoints,0
 mouhoun_sq,exceptions,1
-mouhoun_sq,hold_slack_ns,0.001526
+mouhoun_sq,hold_slack_ns,0.008218
 mouhoun_sq,period_ns,1.176
-mouhoun_sq,power_mw,68.9523
-mouhoun_sq,setup_slack_ns,0.035372
+mouhoun_sq,power_mw,68.9422
+mouhoun_sq,setup_slack_ns,0.033493
 mouhoun_sq,synth_cells,21452
 mouhoun_sq,timed_endpoints,26753
-mouhoun_sq,wire_length_um,775591
+mouhoun_sq,wire_length_um,775209
 sq_tile,bench_cycles,2100
 sq_tile,bench_drains_per_cycle,1
 sq_tile,bench_load_latency_max,5

@@ -94,3 +94,12 @@ pin-map-bad: $(TOP)/4_pdn.odb
 	grep -q "^pin_map: pin of clk at .* is on no die edge$$" $(PIN_MAP_BAD)/pin_map.log
 	test ! -e $(PIN_MAP_BAD)/pin_map.rst
 	@echo "pin-map-bad: the damaged database failed as expected"
+
+# INSERTION DELAY
+# The top's clock insertion delay at SS, TT and FF, one corner a session, as the
+# integration notes give it.
+.PHONY: insertion-delay
+insertion-delay: $(TOP)/final.odb
+	for corner in SS TT FF; do \
+	  CORNERS=$$corner $(TOP_STAGE) scripts/insertion_delay.tcl 2>&1 | grep "registers, latency" || exit 1; \
+	done | tee $(TOP)/reports/insertion_delay.txt

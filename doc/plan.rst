@@ -413,6 +413,17 @@ later stage reads it lower:
 * the ECO stage takes hold as met at 5 ps, in both its entry test and its new-cell
   step, and then repairs to 8 ps.
 
+The 12 ps alone did not hold through routing. In release-9 the margin repair added 243
+buffers at FF (+6.7 ps to +12.0 ps on the global route), and the extracted route then
+read +1.7 ps, on paths into the pick registers of ``u_load_path``: 10.3 ps lost, not
+the 4.0 ps of release-8's worst path. The ECO stage then found 83 endpoints under its
+margin and added 82 hold buffers (+8.0 ps in the flow), and its incremental route of
+158 nets ended with no violation. Sign-off reads +8.2 ps at FF in both modes, against
++1.9 ps (``func``) and +1.5 ps (``shift``) in release-8, and setup +33.5 ps at SS
+against +35.4 ps (runs/release_9.rst). The comment in flow/mouhoun_sq/setup.tcl gives
+the estimate made before that run; it is left as the release built it, since the
+stages read that file.
+
 Scan
 ----
 
@@ -564,3 +575,30 @@ tile instance), each with its bad input. What was not run: antenna checks, since
 kit's technology file has no antenna rules, and no timing with more than one set of
 extraction rules, since the kit has one. The gate-level runs use cells without delays,
 so glitch power is left out of the power figure.
+
+Results of release 1.0.1
+------------------------
+
+Release 1.0.1 is commit 34d8f07, and its figures come from release-9, one ``make
+signoff`` from a fresh clone with an empty build folder (runs/release_9.rst). It
+changed the flow alone (sections Repeatable builds and Hold margins); the tile is
+release 1.0's in every stage and figure, and a second build in another folder
+(release-9b) gave the same result at every stage of both levels
+(runs/reproducibility.rst).
+
+=================================  ==========================  ==========================
+Figure                             ``sq_tile``                 ``mouhoun_sq``
+=================================  ==========================  ==========================
+sign-off                           SIGNOFF PASS                SIGNOFF PASS
+setup WNS at SS, ``func``          +8.3 ps                     +33.5 ps
+hold WNS, worst corner and mode    +7.4 ps (FF)                +8.2 ps (FF, both modes)
+cells after synthesis              22,399                      21,452 (183,875 placed
+                                                               over both levels)
+power in the workload at TT        6.23 mW                     68.94 mW
+static drop, own share             0.284%                      1.04%
+SLVT share, routed                 16.2%                       19.0%
+scan chains, longest               336                         365
+=================================  ==========================  ==========================
+
+What was run and what was not are as for release 1.0, with the stage-by-stage
+comparison of two builds added.

@@ -62,4 +62,6 @@ release-9   mouhoun_sq  global rt.   -11.6     -11.6     +12.0 FF  0         -- 
 release-9   mouhoun_sq  det. route   +33.5     0         +1.7 FF   --        0      --           release_9
 release-9   mouhoun_sq  ECO          +33.5     0         +8.0 FF   --        0      --           release_9
 release-9   mouhoun_sq  sign-off     +33.5     0         +8.2      --        pass   3,865        release_9
+release-9b  sq_tile     sign-off     +8.3      0         +7.4      --        pass   3,314        reproducibility
+release-9b  mouhoun_sq  sign-off     +33.5     0         +8.2      --        pass   3,865        reproducibility
 ==========  ==========  ===========  ========  ========  ========  ========  =====  ===========  ===============

@@ -9,25 +9,47 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed top (440 x 165 um) of release-8, with the eight tiles in two
+The picture is the routed top (440 x 165 um) of release-9, with the eight tiles in two
 rows, the spine between them and the port-buffer rows along the north and south die
 edges; the routed tile is in runs/sq_tile_routed.png.
 
-**Release 1.0 is commit 93abad0.** One `make signoff FLOW_THREADS=8 THREADS=4` from a
-fresh clone of it, with an empty build folder, gave SIGNOFF PASS at `sq_tile` and at
-`mouhoun_sq`, in func and shift, at SS, TT and FF (runs/release_8.rst). Every project
-check passed in the same run, and the make ended with `signoff: failed: none`. The
-four exit criteria hold on that build: the clean sign-off of both levels, the static
-drop of every tile instance within 3% at 1.25 times the workload (worst 1.66%), the
-five-cycle bound and three searches a cycle on the final netlists, and scan shift
-through all 74 chains on the final netlists. The hand-off set comes from the same
-build (`make handoff`). signoff/pending is empty.
+**Release 1.0.1 is commit 34d8f07.** One `make signoff FLOW_THREADS=8 THREADS=4` from
+a fresh clone of it, with an empty build folder (release-9, runs/release_9.rst), gave
+SIGNOFF PASS at `sq_tile` and at `mouhoun_sq`, in func and shift, at SS, TT and FF;
+every project check passed in the same run, and the make ended with `signoff:
+failed: none`. A second build of the same commit in another folder and environment
+(release-9b) gave the same result at every stage of both levels, from synthesis to
+the hand-off views and sign-off's figures (runs/reproducibility.rst). The hand-off set
+comes from release-9's build (`make handoff`, 26 views, check passed). signoff/pending
+is empty. The RTL, constraints and locked limits are release 1.0's. The commits after
+34d8f07 add the comparison check, the insertion-delay report, documents and records,
+and change no stage's input: `make tile-final top-final` at 7d8e592 found release-9's
+databases up to date.
 
-The margins left are small: the top's hold is +1.5 ps at FF in shift and +1.9 ps in
-func, and the tile's worst slew is 315.2 ps against 320 ps. Two top-level mutants
-survive (28 of 30 caught, against 26): bit 23 of the FLUSHES counter, which no bench
-run of the allowed length reaches, and a window compare in the first tile that its
-tied segment number makes constant (doc/plan.rst, section Mutants).
+**Release 1.0 is commit 93abad0.** Its top figures are release-8's
+(runs/release_8.rst): setup +35.4 ps at SS and hold +1.5 ps at FF in shift. A rebuild
+of the same sources in another folder gave another top: setup +23.8 ps, hold
++1.0 ps, flat port setup +22.7 ps instead of +36.6 ps (both levels still at SIGNOFF
+PASS, the tile unchanged). The builds parted at the top's placement, in
+`optimize_mirroring`, whose result followed the checkout's folder through the
+memory layout of the session ("Mirrored 9969 instances" in release-8's folder, 9968
+in another). Release 1.0.1 changed the flow only:
+
+- `optimize_mirroring` runs alone, in a session that only reads the database, after
+  each stage that legalizes (flow/common/mirror.tcl); so run it gave one result in
+  every folder and environment tried (doc/plan.rst, section Repeatable builds);
+- the top repairs hold again after its last global route, to 12 ps at FF, and the
+  ECO stage now takes hold as met only at its 5 ps margin, where it used to stop at
+  0 (doc/plan.rst, section Hold margins). The ECO added 82 hold buffers at FF, and
+  the top's sign-off hold at FF went from +1.5 ps (shift) and +1.9 ps (func) to
+  +8.2 ps in both modes, setup from +35.4 ps to +33.5 ps at SS;
+- `make compare-builds OTHER_BUILD=FOLDER` compares two builds stage by stage and
+  names the first stage that differs.
+
+The tile is release 1.0's, every stage database and figure alike. Two top-level
+mutants survive (28 of 30 caught, against 26): bit 23 of the FLUSHES counter, which no
+bench run of the allowed length reaches, and a window compare in the first tile that
+its tied segment number makes constant (doc/plan.rst, section Mutants).
 
 **RTL freeze** is declared at commit fa2d1bd, the last commit that changed rtl/. The
 runs of the first full pass called for no RTL change (doc/plan.rst, section RTL
@@ -36,14 +58,14 @@ test.
 
 ## Targets and results
 
-Every figure is from release-8, one `make signoff FLOW_THREADS=8 THREADS=4` from a
-fresh clone of 93abad0 with an empty build folder (runs/release_8.rst), unless the
-row names another run.
+Every figure is from release-9 (release 1.0.1), one `make signoff FLOW_THREADS=8
+THREADS=4` from a fresh clone of 34d8f07 with an empty build folder
+(runs/release_9.rst), unless the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed), nothing pending | `signoff run --record` at each level |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +8.3 ps, hold +7.4 ps; top setup +35.4 ps, hold +1.5 ps (FF, shift), +6.2 ps at SS | sign-off slack |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +8.3 ps, hold +7.4 ps; top setup +33.5 ps, hold +8.2 ps (FF, func and shift), +8.5 ps at SS in shift (release 1.0: +35.4 ps and +1.5 ps) | sign-off slack |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run, RTL and netlists | sign-off bench and gatesim |
@@ -52,14 +74,14 @@ row names another run.
 | size | about 190,000 placed cells | 183,875 cells over both levels (tile 22,399 after synthesis, top 19,803 of its own) | sign-off size |
 | starting utilization | 52% in the tiles | 52.0% at floorplan (106.70 x 54.00 um outline, 5,762 um²) | targets-sq_tile |
 | channels | at most 12 um | 3.02 um between the placed tiles | targets-mouhoun_sq |
-| clock slew | 60 ps at TT | tile 37.7 ps, top 39.9 ps | sign-off clocks |
-| port registers | within 5% of the period of the mean arrival | tile 30.6 ps, top 43.6 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
-| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 291.5 ps; 0 pins over | sign-off electrical |
-| power | 40 to 80 mW planned at TT | 68.95 mW in the workload at TT (each tile 6.23 mW), 8.2 mA a VDD bump | sign-off power |
+| clock slew | 60 ps at TT | tile 37.7 ps, top 39.5 ps | sign-off clocks |
+| port registers | within 5% of the period of the mean arrival | tile 30.6 ps, top 37.5 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
+| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 309.2 ps; 0 pins over | sign-off electrical |
+| power | 40 to 80 mW planned at TT | 68.94 mW in the workload at TT (each tile 6.23 mW), 8.2 mA a VDD bump | sign-off power |
 | static IR drop, own share | tile 0.4%, top 2.0% | tile 0.284% (VDD), top 1.04% (VDD) | sign-off ir |
 | IR drop per tile instance | 3% at 1.25 times the workload | worst 1.66% (VDD, segments 2 and 4), 0.91% on VSS; all eight instances pass on both rails | check-ir |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | passes in all four: register setup +8.3 ps at SS (inside a tile), register hold +2.2 ps at FF; port paths, timed from the top's own reference as in sign-off, worst hold +1.8 ps at FF in shift (scan_in[64]) | check-flat |
-| SLVT share | at most 35% per level | tile 16.2%, top 19.2% of cells, routed | targets |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | passes in all four: register setup +8.3 ps at SS (inside a tile), register hold +7.1 ps at FF; port paths, timed from the top's own reference as in sign-off, worst setup +36.2 ps at SS, worst hold +11.1 ps at FF in func (ld2_addr[17]) | check-flat |
+| SLVT share | at most 35% per level | tile 16.2%, top 19.0% of cells, routed | targets |
 | scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 365; all 74 shift through the final netlists (the tiles' 64 in the top's netlist) | targets and check-scan |
 | DRC and LVS | no class of error beyond a stock block's | clean at both levels | sign-off drc, lvs |
 
@@ -106,7 +128,13 @@ checks on its netlist.
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to
 a cache folder outside the checkout. The physical stages run at a fixed eight threads
-(`FLOW_THREADS`), the checks at four.
+(`FLOW_THREADS`), the checks at four, and a build repeats exactly in any folder: two
+builds of one commit are compared stage by stage with `make compare-builds
+OTHER_BUILD=FOLDER`. The top's detailed route takes about 25 GB, so two builds of the
+top on one machine of 48 GB must not route at the same time (release-9b's router was
+stopped by the kernel when they did, and was resumed from its global route).
+`make insertion-delay` prints the top's clock insertion delay at each corner for the
+integration notes.
 
 The project's own checks, each with a bad-input target that must fail:
 
@@ -119,15 +147,27 @@ The project's own checks, each with a bad-input target that must fail:
 | static drop per tile instance, the top's plus the tile's, at 1.25 times | `check-ir` | `check-ir-bad` |
 | the hand-off set: every view present, not empty and of its level, corner and mode | `check-handoff` (run by `make handoff`) | `check-handoff-bad` |
 | the pin map, generated from the top's database | `pin-map` | `pin-map-bad` |
+| two builds of one commit agree at every stage: each stage database as DEF and netlist, the final views, the stage logs' figures, sign-off's figures | `compare-builds` | `compare-builds-bad` (one cell mirrored in a copy of the top's placement) |
 
 ## Open items
 
 signoff/pending is empty: both levels sign off and no item is waived. What remains:
 
-- The margins are thin. The top's hold is +1.5 ps at FF in shift, +1.9 ps in func,
-  and sign-off reads only the tile's late view at every corner; flat timing, which
-  reads both netlists, passes with its worst port hold at +1.8 ps (FF, shift). The
-  tile's worst slew is 315.2 ps against 320 ps.
+- Margins: the top's hold is +8.2 ps at FF, and sign-off reads only the tile's late
+  view at every corner; flat timing, which reads both netlists, passes with its
+  worst register hold at +7.1 ps (FF). The tile's worst slew is 315.2 ps against
+  320 ps, and its setup +8.3 ps at SS.
+- The hold margin after the top's global route (12 ps at FF) did not survive
+  detailed routing on its own: the extracted route read +1.7 ps, and the ECO stage's
+  82 hold buffers made the margin. The comment in flow/mouhoun_sq/setup.tcl still
+  gives the estimate made before the run (about 6 ps at sign-off from the global
+  route alone); it is left as release 1.0.1 built it, since the stages read that file
+  (doc/plan.rst, section Hold margins).
+- Repeatability is shown for two builds on machines of one kind, in different
+  folders and environments. `optimize_mirroring` run alone gave one result in every
+  session tried, but its order still comes from memory addresses, so a different
+  OpenROAD build or memory allocator could give another; `make compare-builds` shows
+  it if so.
 - Two top-level mutants survive. Bit 23 of the FLUSHES counter needs 2^23 flushes,
   about 14 minutes of bench time, and a preset from the bench would need a
   hierarchical name that differs between the RTL, sign-off's flattened RTL and the

@@ -163,7 +163,7 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
   gives the estimate made before the run (about 6 ps at sign-off from the global
   route alone); it is left as release 1.0.1 built it, since the stages read that file
   (doc/plan.rst, section Hold margins).
-- Repeatability is shown for two builds on machines of one kind, in different
+- Repeatability is shown for two builds on one machine, in different
   folders and environments. `optimize_mirroring` run alone gave one result in every
   session tried, but its order still comes from memory addresses, so a different
   OpenROAD build or memory allocator could give another; `make compare-builds` shows

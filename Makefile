@@ -221,6 +221,7 @@ include flow/mouhoun_sq/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include flow/mouhoun_sq_eco/eco.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the command at each level and the

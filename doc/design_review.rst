@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it, and
 every fault that a case showed is listed below with the fix now in the specification.
 Rows 16 to 19 come from a second review of the plan, and each of those faults was
-confirmed. Tests are runs of the top-level testbench, which passed on the RTL at the
+confirmed. Rows 21 to 27 come from a review of release 1.1's plan (plan, section
+Release 1.1), made before its RTL patch and ECO script were written. Tests are runs of the top-level testbench, which passed on the RTL at the
 commit that added it.
 
 .. list-table::
@@ -179,3 +180,61 @@ commit that added it.
      - target check of the routed top: 10 chains of its own, longest 365 flops, and
        scan shift simulation through all 74 chains (runs, sign-off of the routed
        top)
+   * - 21
+     - The plan put 9 new flops on one ``clk`` leaf (20 sinks to 29) and timed only
+       the new nets, so the added load could delay the leaf's 20 existing registers
+       by a few picoseconds against 8.2 ps of hold at FF, unseen until sign-off.
+     - serious
+     - Each new flop joins the nearest leaf of its clock, with at most 3 new sinks a
+       leaf. After routing, every endpoint is timed, and an endpoint on a touched
+       leaf under 8 ps gets a buffer (plan, Release 1.1, ECO method, steps 4 and 6).
+     - ECO record (sinks and arrival change per touched leaf); sign-off of
+       ``mouhoun_sq_eco``, hold at FF in both modes
+   * - 22
+     - Hold on the new paths was judged on placement estimates only. A new scan hop
+       at +8.5 ps before routing could lose 10 ps to the route, as release-9's pick
+       registers did, and miss at sign-off.
+     - serious
+     - Repair to 12 ps at placement, then extract the route, time it again and
+       repair to 8 ps (step 6).
+     - ECO record (hold at FF after the route); sign-off of ``mouhoun_sq_eco``
+   * - 23
+     - The plan named no testbench or model change. The released AXI run would fail
+       once bits 3:1 read back, and mutants such as two ports' bits swapped at the
+       merges or a capture a cycle late would survive.
+     - serious
+     - The model and a new run ``test=port_disable`` cover the cases of the plan
+       (section Testbench change), and ``test=axi`` reads the bits back.
+     - test=port_disable, test=axi; coverage and mutants on the patched RTL
+   * - 24
+     - With every existing cell locked and the rows full of filler cells, a
+       legalizer finds no free site, and the count of removed fillers in the goals
+       (60) was far too low: fillers are two sites wide, and a flop takes 25 sites.
+     - minor
+     - A script finds the nearest span of filler cells wide enough for each new cell
+       and removes only those (step 3). ``cells_removed`` is bounded at 400.
+     - sign-off of ``mouhoun_sq_eco``, frozen placement and goals
+   * - 25
+     - Slew was to be repaired by larger drivers, but a wider cell beside a locked
+       one cannot grow without moving it.
+     - minor
+     - A slew miss on a changed net gets a buffer or a threshold swap, which keeps
+       the footprint (step 6).
+     - sign-off of ``mouhoun_sq_eco``, frozen placement and slew
+   * - 26
+     - The scan order could be read port by port, which crosses clock nets seven
+       times, and only the AXI flops had a scan enable named.
+     - minor
+     - The new flops are stitched in the order of their leaves, and each takes its
+       nearest sibling's scan enable (step 5).
+     - scan shift simulation through all 74 chains on the ECO netlist (chain 69,
+       380 flops)
+   * - 27
+     - The first text of the specification change left out which edge completes a
+       write whose address and data come apart, bit 0's read-back, the reset and
+       request-case sections, and said wrongly that a load forwards as soon as its
+       port is enabled again.
+     - minor
+     - The interface specification now states these (sections Clocks and resets,
+       AXI4-Lite port, Register map, Result rules, Cases where requests meet).
+     - test=port_disable, test=axi, test=reset_axi

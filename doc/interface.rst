@@ -43,14 +43,15 @@ leave reset on one edge.
 A core reset alone (``rst_n`` low) empties the queue: pointers, valid bits, drain
 buffer, pipelines, counters and the protocol error flag are cleared. Loads presented
 within the five cycles before the core reset is taken get no result. The AXI
-registers of the AXI domain (forwarding disable, readout index) keep their values.
+registers of the AXI domain (forwarding disables, readout index) keep their values.
 An AXI read that was accepted and still waits for an entry readout when the core
 reset is taken completes with ``SLVERR`` and zero data. The AXI port accepts no
 address or write data while the core is in reset.
 
 An AXI reset alone (``s_axi_aresetn`` low) clears the AXI domain: the forwarding
-disable (forwarding enabled), the readout index, and any transfer in progress. The
-queue goes on working. An entry readout that was in progress in the core domain is
+disables (forwarding enabled on every port), the readout index, and any transfer in
+progress. The queue goes on working, and loads presented before the first ``axi_clk``
+edge that samples the reset keep the disables that they took. An entry readout that was in progress in the core domain is
 completed there and its data is dropped.
 
 Queue ready
@@ -119,8 +120,8 @@ older than the load, has the load's word address (``addr[43:3]``) and writes byt
 * A byte with no such store: ``resN_hit[b]`` is 0 and the data byte is 0. The core
   takes that byte from the L1.
 * A byte whose youngest older store has no data yet: ``resN_replay`` is 1.
-* While forwarding is disabled, any byte that has a youngest older store sets
-  ``resN_replay``.
+* While forwarding is disabled on the load's port (``CONTROL``, see Register map),
+  any byte that has a youngest older store sets ``resN_replay``.
 * Whenever ``resN_replay`` is 1, ``resN_hit`` and ``resN_data`` are 0.
 
 The queue state that a load sees is fixed by the cycle ``c`` in which it is
@@ -129,7 +130,7 @@ presented:
 * every store write, retire, flush and drain presented in a cycle before ``c``,
 * the allocations presented in cycle ``c`` on ``st0`` and ``st1`` that are older than
   the load (by ``age``); data writes presented in cycle ``c`` are not seen,
-* the forwarding disable as it stands during cycle ``c``,
+* the forwarding disables as they stand during cycle ``c``,
 * the search window of cycle ``c`` (``search_head`` during cycle ``c``).
 
 Store writes
@@ -263,7 +264,9 @@ the usual signals ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. It has no protection signals.
 
 * One transfer at a time in each direction. A write needs both the address and the
-  data; the slave may take them in either order or together.
+  data; the slave may take them in either order or together. The write handshake
+  completes at the edge that takes the later of the two, and the register is written
+  at that edge.
 * Address bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes,
   with an ``OKAY`` response.
 * ``s_axi_wstrb`` selects the bytes written; a register bit is written only when the
@@ -276,7 +279,9 @@ Register map
 =======  ======================  ====  ==========================================
 Offset   Name                    Type  Contents
 =======  ======================  ====  ==========================================
-0x000    ``CONTROL``             RW    bit 0: forwarding disable
+0x000    ``CONTROL``             RW    bit 0: forwarding disable, all load
+                                       ports; bits 3:1: forwarding disable of
+                                       load ports 0 to 2 (release 1.1)
 0x004    ``POINTERS``            RO    ``head`` [7:0], ``commit`` [15:8], ``tail``
                                        [23:16], ``search_head`` [31:24]
 0x008    ``ERROR``               W1C   bit 0: protocol error flag
@@ -296,8 +301,17 @@ Offset   Name                    Type  Contents
 0x058    ``PROTOCOL_ERRORS``     RW    protocol errors
 =======  ======================  ====  ==========================================
 
-* The forwarding disable of ``CONTROL`` changes at the edge that completes its write
-  handshake. Loads presented in the cycles after that edge use the new value.
+* Bits 3:0 of ``CONTROL`` read back as written. They change together at the edge
+  that completes the write handshake, when ``s_axi_wstrb[0]`` is set. A load
+  presented in the cycle that ends at that edge uses the old values, and a load
+  presented in any later cycle uses the new ones. Bits 31:4 are reserved, ignored
+  when written and read as 0.
+* Forwarding is disabled on load port N while bit 0 or bit N+1 of ``CONTROL`` is set.
+  A load presented on a disabled port replays whenever any byte of its mask has a
+  youngest older store, with or without data (section Result rules), and the other
+  ports forward as before. With bit 0 and a port's bit both set, clearing bit 0
+  leaves that port disabled. Releases 1.0 and 1.0.1 have bit 0 alone, and bits 3:1
+  read as 0 there.
 * Each read of an ``ENTRY_*`` word reads entry ``READ_INDEX`` through the tiles' read
   port, which the readout shares with the drain, and returns the entry as it stands
   at one cycle between the address handshake and the data. A readout and a drain of
@@ -353,8 +367,12 @@ Two data writes to one entry in one cycle    ``st1``'s data is kept, except on a
                                              retired entry without data, where
                                              ``st0``'s write makes it data-ready
                                              and ``st1``'s is a protocol error
-Forwarding disable changed with loads in     Each load uses the value during the cycle
+Forwarding disable changed with loads in     Each load uses the values during the cycle
 flight                                       it was presented
+``CONTROL`` write completed at the end of    The load uses the old values
+a load's cycle
+AXI reset with a port disabled and loads     Loads presented up to the reset edge use
+in flight                                    the old values, later ones forward
 Entry readout against drain                  Either order; the readout returns the entry
                                              as it stood at one cycle of the readout
 Core reset during an accepted entry          The read completes with ``SLVERR`` and

@@ -602,3 +602,126 @@ scan chains, longest               336                         365
 
 What was run and what was not are as for release 1.0, with the stage-by-stage
 comparison of two builds added.
+
+Release 1.1: forwarding disable per load port
+---------------------------------------------
+
+Release 1.1 adds a forwarding disable for each load port. It is made as a functional
+ECO on release 1.0.1's routed top database, so that release 1.0.1 stays buildable and
+signed off unchanged. The tile is not touched.
+
+Specification change
+~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` gains bits 3:1, one forwarding disable for each load port, beside bit 0,
+which still disables all three. The interface specification (sections Clocks and
+resets, AXI4-Lite port, Register map, Result rules and Cases where requests meet)
+gives the bits, their reset, read-back and write strobe, the edge at which they
+change, the rule for a load presented in the cycle of the write, and the outcome of
+bit 0 and a port's bit together.
+
+RTL change
+~~~~~~~~~~
+
+* ``sq_axi``: a 3-bit register ``port_forward_disable`` beside ``forward_disable``,
+  with the same reset, write enable (``CONTROL`` word, write strobe 0) and write data
+  bits 3:1; the read data of ``CONTROL`` carries it in bits 3:1.
+* ``mouhoun_sq``: the register goes from ``sq_axi`` to ``sq_load_path``.
+* ``sq_load_path``: per port, ``s1_port_disable`` to ``s4_port_disable`` follow the
+  load from S1 to S4 beside ``s1_forward_disable`` to ``s4_forward_disable`` (plain
+  registers, no reset, as those are). Each port's merge takes
+  ``s4_forward_disable | s4_port_disable[N]`` where it takes ``s4_forward_disable``
+  now.
+* ``sq_load_merge`` is unchanged. Released RTL stays as it is; the change is a patch
+  in eco/ that make applies to a copy of rtl/ and tb/.
+
+This adds 15 flops (3 in the AXI block, 12 in the load path) and some 25 gates.
+
+Testbench change
+~~~~~~~~~~~~~~~~
+
+The reference model takes the four bits and disables each port by bit 0 or its own
+bit. A new run, ``test=port_disable``, covers each port disabled alone, two together,
+bit 0 with a port's bit and then bit 0 cleared, ``CONTROL`` writes in the middle of
+load traffic with matching loads on all three ports in the cycles around the write
+edge (the load in the cycle of the write takes the old value), a port disabled while
+a replayed load is re-presented until its store drains, and an AXI reset alone with
+bits set and loads in flight. ``test=axi`` reads bits 3:0 back, with the reserved bits
+written as 1 and a write without strobe 0. Like the RTL, the change is a patch in
+eco/.
+
+ECO method
+~~~~~~~~~~
+
+1. Finding the change. The patched RTL is synthesized with the top's own synthesis
+   script. Its registers are listed by name against the released synthesized
+   netlist, and the 15 new registers must be the only difference. The netlist change
+   is then written by hand, statement by statement from the RTL patch, in a Tcl
+   script that finds the existing nets from the pins of named registers and gates:
+   the ``CONTROL`` write enable and the reset as ``forward_disable``'s next state
+   takes them, ``write_data`` bits 3:1 as the read index register takes them, the
+   read data registers' D pins and the address decode of the read, and the merges'
+   ``forward_disable`` pins. Each new register takes the name that synthesis gives it.
+2. Why it is complete. sign-off's equiv proves the ECO's netlist against the patched
+   RTL's synthesized netlist register by register (every register's next state and
+   every output), and rtl proves it against the patched RTL. A part of the change
+   that is left out, or an existing function that is changed, fails them. Scan is
+   outside both, and the scan shift simulation covers it.
+3. Placement. Each new cell has a target: the AXI bits between ``forward_disable``
+   and ``s_axi_rdata[3:1]``, ``s1_port_disable`` at ``s1_forward_disable``,
+   ``s2`` and ``s3`` at ``s2_forward_disable``, each port's ``s4_port_disable`` and
+   OR gate at that port's merge, the read-back gates at the read data registers.
+   The rows are full of filler cells, so a script searches the rows around the
+   target for the nearest span of filler cells, and empty sites, wide enough for the
+   cell, outside placement blockages and the pick groups' fences, removes the filler
+   cells in that span and places the cell there. No other cell moves, so no
+   legalizer runs. Empty sites left over are filled again at the end.
+4. Clock. Each new flop joins the nearest existing leaf net of its own clock
+   (``axi_clk``'s register tree for the AXI bits, ``clk``'s for the load path),
+   with at most 3 new sinks on any leaf. The load path's leaves near the targets hold
+   20 sinks each today, so they get 21 to 23; the AXI leaf near the read data holds
+   12. No clock buffer is added or moved. The ECO reports the arrival change at the
+   existing sinks of every leaf it touches.
+5. Scan. The 15 flops join top chain 69, which holds all the siblings, right after
+   ``forward_disable``, in the order of their leaves: the AXI bits, then each load
+   path leaf's flops in turn, then the flop that followed ``forward_disable``. Each
+   new flop's scan enable is its nearest sibling's net. The chain grows from 365 to
+   380 flops (limit 400), and since every flop inverts, its pattern at
+   ``scan_out[69]`` is no longer inverted. The scan shift simulation runs on the ECO
+   netlist.
+6. Timing. Setup has room: the path from ``s4_forward_disable`` to the result
+   registers has 386 ps of slack at SS, and the read data path 461 ps. Hold at FF is
+   judged in a session with FF alone (the AXI clock is generated). After placement,
+   every new or changed endpoint under 12 ps of hold at FF, in a timing that leaves
+   ``scan_en`` free, gets a delay buffer on its own pin. After routing, the route is
+   extracted and timed again at FF and SS, over every endpoint, and a new or changed
+   endpoint, or an endpoint on a touched leaf, under 8 ps gets another buffer and
+   the touched nets are routed again. A slew miss on a changed net gets a buffer or
+   a threshold swap, which keeps the footprint; no cell changes size.
+7. Routing. Every net that gains or loses a pin loses its wires and is routed again
+   by an incremental global route and a detailed route. Other nets keep their wires
+   unless the router moves them.
+8. Sign-off. ``signoff/mouhoun_sq_eco.toml`` (name ``mouhoun_sq_eco``) includes
+   ``signoff/mouhoun_sq.limits.toml`` unchanged and uses the same SDC files; its
+   files are the ECO's database and GDS and the patched RTL's synthesized netlist,
+   and its design names the patched copy of the RTL and bench. Its ``[frozen]`` start
+   is the released final top database, keeping ports, pins, pin_order, outline and
+   placement, with the removed filler cells excepted, since they carry nothing.
+   netlist, logic, clock_tree and base_layers cannot hold: cells are added to the
+   netlist, the clock tree gains sinks, and new cells change the base layers.
+
+Goals set before the first ECO run:
+
+================  =====  =============================================================
+Figure            Bound  Basis
+================  =====  =============================================================
+cells_added       150    15 flops and 27 gates, up to 30 hold or slew buffers, and up
+                         to one half-site filler beside each new cell
+cells_removed     400    filler cells only, two sites wide: about 13 under each flop,
+                         3 to 4 under each gate and 3 under each buffer
+cells_moved       0      no existing cell moves
+cells_resized     10     threshold swaps on changed nets, which keep the footprint
+nets_rerouted     300    about 45 new nets, some 30 changed ones, up to 60 for hold
+                         buffers, and neighbours that the router moves (release
+                         1.0.1's hold ECO moved 158 nets for 82 buffers)
+================  =====  =============================================================

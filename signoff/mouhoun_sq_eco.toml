@@ -52,15 +52,15 @@ reason = "every write completes OKAY and a read completes OKAY or SLVERR, so tho
 start = "build/mouhoun_sq/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
-reason = "filler cells in the sites that the new cells take are removed, and the gaps are filled again; fillers carry no logic"
+reason = "the filler cells in the sites that the new cells take are removed; fillers carry no logic"
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 150
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 400
 
 [[goal]]
 figure = "cells_moved"

@@ -56,12 +56,11 @@
       "+test=drain +seed=5",
       "+test=flush +seed=6",
       "+test=collide +seed=7",
-      "+test=axi +seed=8",
+      "+test=axi,port_disable +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_axi +seed=10",
       "+test=reset_transfer +seed=11",
-      "+test=random +seed=12",
-      "+test=port_disable +seed=13"
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -186,8 +186,9 @@ commit that added it.
        by a few picoseconds against 8.2 ps of hold at FF, unseen until sign-off.
      - serious
      - Each new flop joins the nearest leaf of its clock, with at most 3 new sinks a
-       leaf. After routing, every endpoint is timed, and an endpoint on a touched
-       leaf under 8 ps gets a buffer (plan, Release 1.1, ECO method, steps 4 and 6).
+       leaf. After routing, every endpoint on a touched leaf is timed, and one under
+       the released flow's own 5 ps gets a buffer (plan, Release 1.1, ECO method,
+       steps 4 and 6).
      - ECO record (sinks and arrival change per touched leaf); sign-off of
        ``mouhoun_sq_eco``, hold at FF in both modes
    * - 22
@@ -195,8 +196,8 @@ commit that added it.
        at +8.5 ps before routing could lose 10 ps to the route, as release-9's pick
        registers did, and miss at sign-off.
      - serious
-     - Repair to 12 ps at placement, then extract the route, time it again and
-       repair to 8 ps (step 6).
+     - Hold is repaired on the extracted route, to 12 ps, and again to 8 ps on the
+       route that the first repair left (step 6).
      - ECO record (hold at FF after the route); sign-off of ``mouhoun_sq_eco``
    * - 23
      - The plan named no testbench or model change. The released AXI run would fail
@@ -212,7 +213,8 @@ commit that added it.
        (60) was far too low: fillers are two sites wide, and a flop takes 25 sites.
      - minor
      - A script finds the nearest span of filler cells wide enough for each new cell
-       and removes only those (step 3). ``cells_removed`` is bounded at 400.
+       and removes only those (step 3). The frozen comparison counts no filler
+       cell, so ``cells_removed`` is bounded at 0 and ``cells_added`` at 80.
      - sign-off of ``mouhoun_sq_eco``, frozen placement and goals
    * - 25
      - Slew was to be repaired by larger drivers, but a wider cell beside a locked

@@ -635,7 +635,7 @@ RTL change
 * ``sq_load_merge`` is unchanged. Released RTL stays as it is; the change is a patch
   in eco/ that make applies to a copy of rtl/ and tb/.
 
-This adds 15 flops (3 in the AXI block, 12 in the load path) and some 25 gates.
+This adds 15 flops (3 in the AXI block, 12 in the load path) and some 30 gates.
 
 Testbench change
 ~~~~~~~~~~~~~~~~
@@ -691,13 +691,14 @@ ECO method
    netlist.
 6. Timing. Setup has room: the path from ``s4_forward_disable`` to the result
    registers has 386 ps of slack at SS, and the read data path 461 ps. Hold at FF is
-   judged in a session with FF alone (the AXI clock is generated). After placement,
-   every new or changed endpoint under 12 ps of hold at FF, in a timing that leaves
-   ``scan_en`` free, gets a delay buffer on its own pin. After routing, the route is
-   extracted and timed again at FF and SS, over every endpoint, and a new or changed
-   endpoint, or an endpoint on a touched leaf, under 8 ps gets another buffer and
-   the touched nets are routed again. A slew miss on a changed net gets a buffer or
-   a threshold swap, which keeps the footprint; no cell changes size.
+   judged in a session with FF alone (the AXI clock is generated), in a timing that
+   leaves ``scan_en`` free, on the extracted route, in two rounds. In the first, every
+   pin that a new flop or the read-back feeds, and every new flop's own D and SI,
+   under 12 ps gets a chain of delay buffers on its own pin; in the second, on the
+   route that the first left, under 8 ps. The other flops on a touched leaf are held
+   to 5 ps, the margin to which the released flow's own ECO stage repaired them
+   (sign-off read +8.2 ps at FF on that result). A slew miss on a changed net gets a
+   buffer or a threshold swap, which keeps the footprint; no cell changes size.
 7. Routing. Every net that gains or loses a pin loses its wires and is routed again
    by an incremental global route and a detailed route. Other nets keep their wires
    unless the router moves them.
@@ -706,22 +707,23 @@ ECO method
    files are the ECO's database and GDS and the patched RTL's synthesized netlist,
    and its design names the patched copy of the RTL and bench. Its ``[frozen]`` start
    is the released final top database, keeping ports, pins, pin_order, outline and
-   placement, with the removed filler cells excepted, since they carry nothing.
+   placement. The check counts no filler cell, so the removed ones need no
+   exception.
    netlist, logic, clock_tree and base_layers cannot hold: cells are added to the
    netlist, the clock tree gains sinks, and new cells change the base layers.
 
-Goals set before the first ECO run:
+Goals set before the first ECO run. A first check of the netlist change alone
+showed that the frozen comparison counts no filler cell, so the bounds count logic
+cells only:
 
 ================  =====  =============================================================
 Figure            Bound  Basis
 ================  =====  =============================================================
-cells_added       150    15 flops and 27 gates, up to 30 hold or slew buffers, and up
-                         to one half-site filler beside each new cell
-cells_removed     400    filler cells only, two sites wide: about 13 under each flop,
-                         3 to 4 under each gate and 3 under each buffer
+cells_added       80     15 flops and 31 gates, and up to 30 hold or slew buffers
+cells_removed     0      no cell of the released netlist is removed
 cells_moved       0      no existing cell moves
 cells_resized     10     threshold swaps on changed nets, which keep the footprint
-nets_rerouted     300    about 45 new nets, some 30 changed ones, up to 60 for hold
+nets_rerouted     300    about 50 new nets, some 35 changed ones, up to 60 for hold
                          buffers, and neighbours that the router moves (release
                          1.0.1's hold ECO moved 158 nets for 82 buffers)
 ================  =====  =============================================================

@@ -331,14 +331,17 @@ def views(level):
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off set of both levels.")
     parser.add_argument("--dir", required=True, help="the hand-off folder, with one folder a level")
+    parser.add_argument("--top-release", action="append", default=[],
+                        help="a further folder of top views, of another release")
     arguments = parser.parse_args()
 
     checked = 0
     problems = []
-    for level in (TILE, TOP):
+    folders = [(TILE, TILE), (TOP, TOP)] + [(folder, TOP) for folder in arguments.top_release]
+    for folder, level in folders:
         for name, check in views(level):
-            view = f"{level}/{name}"
-            path = os.path.join(arguments.dir, level, name)
+            view = f"{folder}/{name}"
+            path = os.path.join(arguments.dir, folder, name)
             checked += 1
             if not os.path.isfile(path):
                 problems.append(f"{view} is missing")

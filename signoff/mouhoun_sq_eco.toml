@@ -51,16 +51,14 @@ reason = "every write completes OKAY and a read completes OKAY or SLVERR, so tho
 [frozen]
 start = "build/mouhoun_sq/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the filler cells in the sites that the new cells take are removed; fillers carry no logic"
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 80
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -1,4 +1,4 @@
-.PHONY: eco-source eco-synth eco-final eco-views clean-eco
+.PHONY: eco-source eco-synth eco-registers eco-final eco-views clean-eco
 
 # RELEASE 1.1
 # A functional ECO on release 1.0.1's final top. The released sources stay as
@@ -47,13 +47,39 @@ $(ECO)/synth/1_2_yosys.v: $(ECO)/hash/synth
 	cp $(ECO_RESULT)/1_2_yosys.v $@
 	cp $(ECO_REPORT)/synth_stat.txt $(ECO)/synth/synth_stat.txt
 
-# ECO ON THE ROUTED TOP
-$(ECO)/hash/eco: FORCE $(TOP)/final.odb
-	@$(STAGE_HASH) $@ $(TOP)/final.odb $(TOP)/final.spef eco/port_disable.tcl $(TOP_STAGE_TCL)
+# The registers that the patch adds or removes, by module: the netlist change
+# must add exactly these.
+eco-registers: $(TOP)/synth/1_2_yosys.v $(ECO)/synth/1_2_yosys.v
+	python3 eco/registers.py $^
 
-$(ECO)/eco.odb: $(ECO)/hash/eco
+# ECO ON THE ROUTED TOP
+# The change, placed in filler and routed, then two rounds of hold repair on
+# the extracted route at FF: to 12 ps, and to 8 ps on what the second
+# route left.
+ECO_TCL   = eco/port_disable.tcl eco/procs.tcl
+ECO_STAGE = LEVEL=mouhoun_sq TILE_VIEWS=$(TOP_TILE_VIEWS) $(OPENROAD)
+
+$(ECO)/hash/route: FORCE $(TOP)/final.odb
+	@$(STAGE_HASH) $@ $(TOP)/final.odb $(ECO_TCL) $(TOP_STAGE_TCL)
+
+$(ECO)/1_route.odb: $(ECO)/hash/route
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(TOP_STAGE) eco/port_disable.tcl 2>&1 | tee $(ECO)/logs/eco.log
+	$(ECO_STAGE) eco/port_disable.tcl 2>&1 | tee $(ECO)/logs/1_route.log
+
+$(ECO)/hash/hold: FORCE $(ECO)/1_route.odb
+	@$(STAGE_HASH) $@ $(ECO)/1_route.odb eco/hold.tcl eco/procs.tcl flow/common/extract.tcl $(TOP_STAGE_TCL)
+
+# $(1) is the round's input, $(2) its output, $(3) its margin and $(4) its number.
+define ECO_HOLD_ROUND
+	ODB=$(1) SPEF=$(basename $(1)).spef $(ECO_STAGE) flow/common/extract.tcl 2>&1 | tee -a $(ECO)/logs/eco.log
+	ECO_INPUT=$(1) SPEF=$(basename $(1)).spef ECO_OUTPUT=$(2) HOLD_MARGIN=$(3) HOLD_PASS=$(4) \
+	  $(ECO_STAGE) eco/hold.tcl 2>&1 | tee -a $(ECO)/logs/eco.log
+endef
+
+$(ECO)/eco.odb: $(ECO)/hash/hold
+	rm -f $(ECO)/logs/eco.log
+	$(call ECO_HOLD_ROUND,$(ECO)/1_route.odb,$(ECO)/2_hold.odb,12,1)
+	$(call ECO_HOLD_ROUND,$(ECO)/2_hold.odb,$(ECO)/eco.odb,8,2)
 
 # FINISH, GDS AND VIEWS
 # The released finish and view scripts read and write build/mouhoun_sq, so
@@ -110,3 +136,32 @@ $(ECO_VIEWS)/mouhoun_sq.spef: $(ECO)/final.odb
 
 clean-eco:
 	rm -rf $(ECO)
+
+# PROJECT CHECKS ON THE ECO
+# The released checks, on the ECO's netlist, sign-off runs and patched RTL.
+.PHONY: targets-mouhoun_sq_eco check-scan-mouhoun_sq_eco check-fourstate-eco check-flat-eco check-ir-eco
+targets-mouhoun_sq_eco:
+	LEVEL=mouhoun_sq ODB=$(ECO)/final.odb $(TARGETS)
+
+check-scan-mouhoun_sq_eco: $(CHECKS)/asap7_cells.v
+	$(SCAN_SHIFT) --netlist $(ECO)/final.v --tile-netlist $(SCAN_TILE_NETLIST) --work $(CHECKS)/scan_mouhoun_sq_eco \
+	  2>&1 | tee $(CHECKS)/scan_mouhoun_sq_eco.log
+
+FOURSTATE_ECO = $(CHECKS)/fourstate_eco
+
+$(FOURSTATE_ECO)/mouhoun_sq_fourstate.vvp: $(ECO_SOURCE)/patched $(CHECK_ICG) tests/mouhoun_sq_fourstate_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s mouhoun_sq_fourstate_tb $(ECO_SOURCE)/rtl/sq_pkg.sv \
+	  $(filter-out $(ECO_SOURCE)/rtl/sq_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))) \
+	  $(CHECK_ICG) tests/mouhoun_sq_fourstate_tb.sv 2>&1 | tee $(FOURSTATE_ECO)/iverilog.log
+
+check-fourstate-eco: $(FOURSTATE_ECO)/mouhoun_sq_fourstate.vvp
+	vvp -n $< 2>&1 | tee $(FOURSTATE_ECO)/fourstate.log
+	grep -q "^fourstate: PASS" $(FOURSTATE_ECO)/fourstate.log
+	! grep -q "^fourstate: FAIL" $(FOURSTATE_ECO)/fourstate.log
+
+check-flat-eco:
+	$(MAKE) --no-print-directory check-flat FLAT=build/checks_flat_eco FLAT_TOP_RUN=build/signoff/mouhoun_sq_eco
+
+check-ir-eco:
+	$(MAKE) --no-print-directory check-ir FLAT=build/checks_flat_eco IR_TOP_RUN=build/signoff/mouhoun_sq_eco

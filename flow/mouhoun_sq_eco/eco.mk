@@ -165,3 +165,14 @@ check-flat-eco:
 
 check-ir-eco:
 	$(MAKE) --no-print-directory check-ir FLAT=build/checks_flat_eco IR_TOP_RUN=build/signoff/mouhoun_sq_eco
+
+# Clock arrival at FF at the released sinks of each leaf that took new
+# sinks, before and after the ECO, on each database's own extraction.
+.PHONY: eco-leaves
+eco-leaves: $(ECO)/final.odb
+	@leaves="$$(grep -o 'clock leaf [^ ]*' $(ECO)/logs/1_route.log | cut -d' ' -f3)"; \
+	test -n "$$leaves" || { echo "eco-leaves: no clock leaf in $(ECO)/logs/1_route.log"; exit 1; }; \
+	echo "before the ECO"; \
+	LEAVES="$$leaves" ODB=$(TOP)/final.odb SPEF=$(TOP)/final.spef $(ECO_STAGE) eco/leaf_arrival.tcl | grep "^leaf"; \
+	echo "after the ECO"; \
+	LEAVES="$$leaves" ODB=$(ECO)/final.odb SPEF=$(ECO)/final.spef $(ECO_STAGE) eco/leaf_arrival.tcl | grep "^leaf"

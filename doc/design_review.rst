@@ -227,8 +227,8 @@ commit that added it.
      - The scan order could be read port by port, which crosses clock nets seven
        times, and only the AXI flops had a scan enable named.
      - minor
-     - The new flops are stitched in the order of their leaves, and each takes its
-       nearest sibling's scan enable (step 5).
+     - The new flops are stitched stage by stage, the S4 flop nearest the chain's
+       next flop last, and each takes its nearest sibling's scan enable (step 5).
      - scan shift simulation through all 74 chains on the ECO netlist (chain 69,
        380 flops)
    * - 27

@@ -636,6 +636,9 @@ RTL change
   in eco/ that make applies to a copy of rtl/ and tb/.
 
 This adds 15 flops (3 in the AXI block, 12 in the load path) and some 30 gates.
+Each port's merge takes the disable at two gates some 70 um apart, so the S4 flop's
+output gets a buffer to the far one: a first routed trial, driven by the flop alone,
+read 363 ps of slew there at sign-off against 320.
 
 Testbench change
 ~~~~~~~~~~~~~~~~
@@ -683,8 +686,9 @@ ECO method
    12. No clock buffer is added or moved. The ECO reports the arrival change at the
    existing sinks of every leaf it touches.
 5. Scan. The 15 flops join top chain 69, which holds all the siblings, right after
-   ``forward_disable``, in the order of their leaves: the AXI bits, then each load
-   path leaf's flops in turn, then the flop that followed ``forward_disable``. Each
+   ``forward_disable``: the AXI bits, then the load path stage by stage, the S4 flops
+   last with the one nearest the chain's next flop at the end, so that no hop is
+   long, then the flop that followed ``forward_disable``. Each
    new flop's scan enable is its nearest sibling's net. The chain grows from 365 to
    380 flops (limit 400), and since every flop inverts, its pattern at
    ``scan_out[69]`` is no longer inverted. The scan shift simulation runs on the ECO
@@ -719,7 +723,8 @@ cells only:
 ================  =====  =============================================================
 Figure            Bound  Basis
 ================  =====  =============================================================
-cells_added       80     15 flops and 31 gates, and up to 30 hold or slew buffers
+cells_added       80     15 flops and 34 gates and buffers, and up to 30 hold or
+                         slew buffers
 cells_removed     0      no cell of the released netlist is removed
 cells_moved       0      no existing cell moves
 cells_resized     10     threshold swaps on changed nets, which keep the footprint

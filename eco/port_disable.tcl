@@ -141,8 +141,13 @@ for {set port 0} {$port < 3} {incr port} {
           move_pin [[$load getInst] getName] [[$load getMTerm] getName] $enable
         }
       }
+      # The inverter stands some 70 um from the S4 flops, as far as a QN can drive
+      # within the slew limit, so a buffer beside the flop drives it.
+      set far_low [new_net u_load_path/eco_s4_port_disable_far_n_$port]
+      new_cell BUFx2_ASAP7_75t_R u_load_path/eco_s4_port_buf_$port [$pipe_flop(4,$port) getName] \
+        [list A $pipe_low(4,$port) Y $far_low]
       new_cell AND2x2_ASAP7_75t_R u_load_path/eco_merge_enable_and_$port $gate \
-        [list A $released_enable B $pipe_low(4,$port) Y $enable]
+        [list A $released_enable B $far_low Y $enable]
     } else {
       set disable [new_net u_load_path/eco_merge_disable_$port]
       move_pin $gate [[$iterm getMTerm] getName] $disable
@@ -173,23 +178,9 @@ dict for {name count} $new_sinks {
 }
 
 # SCAN
-# The new flops join the chain of forward_disable right after it, the AXI bits
-# first and then the load path's flops leaf by leaf.
-set chain {}
-for {set port 0} {$port < 3} {incr port} {
-  lappend chain $axi_flop($port)
-}
-set pipe {}
-for {set port 0} {$port < 3} {incr port} {
-  for {set stage 1} {$stage <= 4} {incr stage} {
-    set flop $pipe_flop($stage,$port)
-    lappend pipe [list [[[$flop findITerm CLK] getNet] getName] $stage $port $flop]
-  }
-}
-foreach item [lsort -index 0 [lsort -integer -index 1 $pipe]] {
-  lappend chain [lindex $item 3]
-}
-
+# The new flops join the chain of forward_disable right after it: the AXI bits,
+# then the load path stage by stage, the S4 flops last, the one nearest the
+# chain's next flop at the end, so that no hop is long.
 set control_low [pin_net $control_flop QN]
 set successor ""
 foreach iterm [$control_low getITerms] {
@@ -200,6 +191,26 @@ foreach iterm [$control_low getITerms] {
 if {$successor eq ""} {
   error "forward_disable's QN reaches no SI pin"
 }
+lassign [centre $successor] successor_x successor_y
+
+set chain {}
+for {set port 0} {$port < 3} {incr port} {
+  lappend chain $axi_flop($port)
+}
+for {set stage 1} {$stage <= 3} {incr stage} {
+  for {set port 0} {$port < 3} {incr port} {
+    lappend chain $pipe_flop($stage,$port)
+  }
+}
+set last {}
+for {set port 0} {$port < 3} {incr port} {
+  lassign [centre $pipe_flop(4,$port)] x y
+  lappend last [list [expr {abs($x - $successor_x) + abs($y - $successor_y)}] $pipe_flop(4,$port)]
+}
+foreach item [lsort -integer -decreasing -index 0 $last] {
+  lappend chain [lindex $item 1]
+}
+
 set previous $control_low
 foreach flop $chain {
   [$flop findITerm SI] connect $previous

@@ -189,6 +189,27 @@ that is missing or empty, and on one that is plainly another:
 
 ``make check-handoff-bad`` shows it failing on a damaged copy of the set.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a forwarding disable for each load port, bits 3:1 of ``CONTROL``
+(interface specification, Register map). It is release 1.0.1's routed top with 15
+flops and 48 gates and buffers added, and nothing moved or removed, so the block's
+outline, pins, power grid and tiles are release 1.0.1's. ``make handoff`` puts its top
+views in ``build/handoff/mouhoun_sq_1.1``, under the same file names as release
+1.0.1's in ``build/handoff/mouhoun_sq``. The LEF keeps the pins and outline, and the
+Liberty, netlist and SPEF are written from release 1.1's own database.
+
+* Scan: the new flops sit in chain 69, which now holds 380 flops, so its pattern
+  appears at ``scan_out[69]`` as shifted in. Every other chain is as in the table
+  above.
+* Clock: the new flops hang on eight existing leaves of the register trees, at most
+  three on a leaf, and no clock buffer was added or moved. At FF the released sinks of
+  those leaves are clocked 0.2 to 1.7 ps later than in release 1.0.1
+  (``make eco-leaves``); the insertion delays above still hold.
+* Timing at sign-off (release-10): setup +33.6 ps at SS, hold +8.1 ps at FF in both
+  modes, against +33.5 ps and +8.2 ps in release 1.0.1.
+
 Known limits
 ------------
 

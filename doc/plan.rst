@@ -732,3 +732,32 @@ nets_rerouted     300    about 50 new nets, some 35 changed ones, up to 60 for h
                          buffers, and neighbours that the router moves (release
                          1.0.1's hold ECO moved 158 nets for 82 buffers)
 ================  =====  =============================================================
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit 78b5d8b. Its figures come from release-10, one ``make signoff``
+in a fresh clone with an empty build folder (runs/release_10.rst), which also rebuilt
+and signed off release 1.0.1 unchanged.
+
+==================================  =========================  =========================
+Figure                              release 1.0.1              release 1.1
+==================================  =========================  =========================
+sign-off                            SIGNOFF PASS               SIGNOFF PASS
+                                    (``mouhoun_sq``)           (``mouhoun_sq_eco``)
+setup WNS at SS, ``func``           +33.5 ps                   +33.6 ps
+hold WNS at FF, ``func`` and        +8.2 ps                    +8.1 ps
+``shift``
+cells added, moved, removed         --                         63, 0, 0
+nets routed again                   --                         145
+top registers                       3,647                      3,662
+scan chains, longest                365                        380 (chain 69)
+power in the workload at TT         68.94 mW                   68.97 mW
+static drop, own share              1.04%                      1.04%
+clock slew at TT                    39.5 ps                    39.5 ps
+==================================  =========================  =========================
+
+The new flops hang on eight existing clock leaves. At FF the released sinks of those
+leaves are clocked 0.2 to 1.7 ps later than before (``make eco-leaves``), less than
+the 3 to 6 ps that design review row 21 estimated for a weaker leaf driver, since
+every leaf is driven by a ``BUFx12``.

@@ -18,6 +18,25 @@ mouhoun_sq,setup_slack_ns,0.033493
 mouhoun_sq,synth_cells,21452
 mouhoun_sq,timed_endpoints,26753
 mouhoun_sq,wire_length_um,775209
+mouhoun_sq_eco,bench_cycles,2100
+mouhoun_sq_eco,bench_drains_per_cycle,1
+mouhoun_sq_eco,bench_load_latency_max,5
+mouhoun_sq_eco,bench_searches_per_cycle,3
+mouhoun_sq_eco,bench_store_writes_per_cycle,1
+mouhoun_sq_eco,bench_workload_end_ns,1976.1
+mouhoun_sq_eco,bench_workload_start_ns,212.1
+mouhoun_sq_eco,cell_area_um2,3873.82
+mouhoun_sq_eco,core_area_um2,71968.7
+mouhoun_sq_eco,die_area_um2,72600
+mouhoun_sq_eco,excepted_endpoints,0
+mouhoun_sq_eco,exceptions,1
+mouhoun_sq_eco,hold_slack_ns,0.008141
+mouhoun_sq_eco,period_ns,1.176
+mouhoun_sq_eco,power_mw,68.9689
+mouhoun_sq_eco,setup_slack_ns,0.03356
+mouhoun_sq_eco,synth_cells,21282
+mouhoun_sq_eco,timed_endpoints,26828
+mouhoun_sq_eco,wire_length_um,776283
 sq_tile,bench_cycles,2100
 sq_tile,bench_drains_per_cycle,1
 sq_tile,bench_load_latency_max,5

@@ -220,8 +220,8 @@ clean-tile:
 include flow/mouhoun_sq/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
-include scripts/handoff.mk
 include flow/mouhoun_sq_eco/eco.mk
+include scripts/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, release 1.1's ECO included, then the
@@ -256,7 +256,7 @@ signoff:
 	  $(MAKE) $$check 2>&1 | tee build/logs/$$check.log || failed="$$failed $$check"; \
 	done; \
 	for level in sq_tile $(SIGNOFF_TOPS); do \
-	  grep -qE "^SIGNOFF PASS $$level( |$$)" build/logs/signoff-$$level.log || failed="$$failed $$level-not-signed-off"; \
+	  grep -qE "^SIGNOFF PASS $$level(:| |$$)" build/logs/signoff-$$level.log || failed="$$failed $$level-not-signed-off"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"

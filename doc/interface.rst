@@ -50,9 +50,10 @@ address or write data while the core is in reset.
 
 An AXI reset alone (``s_axi_aresetn`` low) clears the AXI domain: the forwarding
 disables (forwarding enabled on every port), the readout index, and any transfer in
-progress. The queue goes on working, and loads presented before the first ``axi_clk``
-edge that samples the reset keep the disables that they took. An entry readout that was in progress in the core domain is
-completed there and its data is dropped.
+progress. The queue goes on working, and loads presented before the first
+``axi_clk`` edge that samples the reset keep the disables that they took. An entry
+readout that was in progress in the core domain is completed there and its data is
+dropped.
 
 Queue ready
 ~~~~~~~~~~~
@@ -372,7 +373,8 @@ flight                                       it was presented
 ``CONTROL`` write completed at the end of    The load uses the old values
 a load's cycle
 AXI reset with a port disabled and loads     Loads presented up to the reset edge use
-in flight                                    the old values, later ones forward
+in flight                                    the old values, later ones find
+                                             forwarding enabled
 Entry readout against drain                  Either order; the readout returns the entry
                                              as it stood at one cycle of the readout
 Core reset during an accepted entry          The read completes with ``SLVERR`` and

@@ -192,7 +192,7 @@ handoff`` in the same build gathered 38 views, release 1.1's top among them
 ``check-handoff-bad`` failed as it must, now also on release 1.1's missing ``func``
 constraints.
 
-A second ``make signoff`` of 70648ac in the same build, started at 18:38 to run the
+A second ``make signoff`` of 70648ac in the same build, started at 18:31 to run the
 mended step end to end, had not ended when this record was written.
 
 What was not run or not met

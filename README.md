@@ -28,7 +28,7 @@ runs/release_10.rst) gave SIGNOFF PASS at `sq_tile` (27 checks passed), at
 `mouhoun_sq` (29, release 1.0.1 rebuilt unchanged) and at `mouhoun_sq_eco` (30), and
 every project check passed on both top databases. The make's own last step misread
 the three verdict lines and reported them as misses; it was mended after the run
-(70648ac), and a second `make signoff` of 70648ac in the same build, started at 18:38 UTC to
+(70648ac), and a second `make signoff` of 70648ac in the same build, started at 18:31 UTC to
 run the mended step end to end, had not ended when this was written. The clone was made at b75ed86 and built the tile and the top
 there; it was brought to 78b5d8b before `make signoff`, which found those stages up
 to date, since no input of theirs changed. `make handoff` in the same build gave 38

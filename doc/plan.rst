@@ -736,9 +736,9 @@ nets_rerouted     300    about 50 new nets, some 35 changed ones, up to 60 for h
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is commit 78b5d8b. Its figures come from release-10, one ``make signoff``
-in a fresh clone with an empty build folder (runs/release_10.rst), which also rebuilt
-and signed off release 1.0.1 unchanged.
+Release 1.1 is commit 70648ac. Its figures come from release-10, a fresh clone with
+an empty build folder in which ``make signoff`` signed off all three levels
+(runs/release_10.rst) and also rebuilt and signed off release 1.0.1 unchanged.
 
 ==================================  =========================  =========================
 Figure                              release 1.0.1              release 1.1

@@ -192,8 +192,11 @@ handoff`` in the same build gathered 38 views, release 1.1's top among them
 ``check-handoff-bad`` failed as it must, now also on release 1.1's missing ``func``
 constraints.
 
-A second ``make signoff`` of 70648ac in the same build, started at 18:31 to run the
-mended step end to end, had not ended when this record was written.
+A second ``make signoff`` of 70648ac in the same build ran the mended step end to end,
+from 18:31 to 19:54. It found every stage up to date, gave the same three verdicts,
+every project check passed again, the record check rewrote runs/signoff.csv with the
+same values, and the make ended with ``signoff: failed: none``. Release 1.1 is
+70648ac.
 
 What was not run or not met
 ---------------------------

@@ -14,7 +14,7 @@ rows, the spine between them and the port-buffer rows along the north and south 
 edges; the routed tile is in runs/sq_tile_routed.png. Release 1.1's top differs from
 it only by its 63 cells in the spine, which do not show at this scale.
 
-**Release 1.1 is commit 78b5d8b.** It adds a forwarding disable for each load port,
+**Release 1.1 is commit 70648ac.** It adds a forwarding disable for each load port,
 bits 3:1 of `CONTROL` (doc/interface.rst), as a functional ECO on release 1.0.1's
 routed top (doc/plan.rst, section Release 1.1). The released RTL and scripts are
 unchanged, and `make` still builds and signs off release 1.0.1: the RTL and bench
@@ -27,11 +27,13 @@ FLOW_THREADS=8 THREADS=4` in a fresh clone with an empty build folder (release-1
 runs/release_10.rst) gave SIGNOFF PASS at `sq_tile` (27 checks passed), at
 `mouhoun_sq` (29, release 1.0.1 rebuilt unchanged) and at `mouhoun_sq_eco` (30), and
 every project check passed on both top databases. The make's own last step misread
-the three verdict lines and reported them as misses; it was mended after the run
-(70648ac), and a second `make signoff` of 70648ac in the same build, started at 18:31 UTC to
-run the mended step end to end, had not ended when this was written. The clone was made at b75ed86 and built the tile and the top
-there; it was brought to 78b5d8b before `make signoff`, which found those stages up
-to date, since no input of theirs changed. `make handoff` in the same build gave 38
+the three verdict lines and reported them as misses. 70648ac mends that step (and
+the hand-off rule's include order) and changes no stage's input; a second `make
+signoff` of 70648ac in the same build, from 18:31 to 19:54 UTC, found every stage up
+to date, gave the same three verdicts and checks, and ended with `signoff: failed:
+none`. The clone was made at b75ed86 and built the tile and the top there; it was
+brought to 78b5d8b before the first `make signoff`, which found those stages up to
+date, since no input of theirs changed. `make handoff` in the same build gave 38
 views, release 1.1's top in build/handoff/mouhoun_sq_1.1 (check passed).
 
 **Release 1.0.1 is commit 34d8f07.** One `make signoff FLOW_THREADS=8 THREADS=4` from

@@ -56,7 +56,7 @@
       "+test=drain +seed=5",
       "+test=flush +seed=6",
       "+test=collide +seed=7",
-      "+test=axi +seed=8",
+      "+test=axi,port_disable +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_axi +seed=10",
       "+test=reset_transfer +seed=11",

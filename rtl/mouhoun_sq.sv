@@ -98,6 +98,7 @@ module mouhoun_sq
   logic [POINTER_BITS-1:0]             tail;
   logic [POINTER_BITS-1:0]             search_head;
   logic                                forward_disable;
+  logic [LOADS-1:0]                    port_forward_disable;
 
   // Load broadcast and candidates
   logic [LOADS-1:0]                    tile_ld_valid;
@@ -196,6 +197,7 @@ module mouhoun_sq
     .ld2_age           (ld2_age),
     .search_head       (search_head),
     .forward_disable   (forward_disable),
+    .port_forward_disable (port_forward_disable),
     .bypass_alloc      (bypass_alloc),
     .bypass_pointer    (bypass_pointer),
     .bypass_addr       (bypass_addr),
@@ -363,6 +365,7 @@ module mouhoun_sq
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .forward_disable (forward_disable),
+    .port_forward_disable (port_forward_disable),
     .head            (head),
     .commit          (commit),
     .tail            (tail),

@@ -28,6 +28,7 @@ module sq_axi
 
   // REGISTERS
   output logic                      forward_disable,
+  output logic [LOADS-1:0]          port_forward_disable,
   input  logic [POINTER_BITS-1:0]   head,
   input  logic [POINTER_BITS-1:0]   commit,
   input  logic [POINTER_BITS-1:0]   tail,
@@ -149,10 +150,12 @@ module sq_axi
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
       forward_disable <= 1'b0;
+      port_forward_disable <= '0;
       read_index <= '0;
     end else if (write_now && write_strb[0]) begin
       if (write_word == CONTROL) begin
         forward_disable <= write_data[0];
+        port_forward_disable <= write_data[LOADS:1];
       end
       if (write_word == READ_INDEX) begin
         read_index <= write_data[INDEX_BITS-1:0];
@@ -185,7 +188,7 @@ module sq_axi
   always_comb begin
     register_data = '0;
     case (read_word)
-      CONTROL: register_data[0] = forward_disable;
+      CONTROL: register_data[LOADS:0] = {port_forward_disable, forward_disable};
       POINTERS: register_data = {search_head, tail, commit, head};
       ERROR: register_data[0] = error_flag;
       READ_INDEX: register_data[INDEX_BITS-1:0] = read_index;

@@ -22,6 +22,7 @@ module sq_load_path
   input  logic [POINTER_BITS-1:0]             ld2_age,
   input  logic [POINTER_BITS-1:0]             search_head,
   input  logic                                forward_disable,
+  input  logic [LOADS-1:0]                    port_forward_disable,
 
   // ALLOCATIONS OF THE LOADS' CYCLE
   input  logic [STORE_PORTS-1:0]              bypass_alloc,
@@ -87,6 +88,7 @@ module sq_load_path
   logic [POINTER_BITS-1:0] s1_age  [LOADS];
   logic [POINTER_BITS-1:0] s1_search_head;
   logic                    s1_forward_disable;
+  logic [LOADS-1:0]        s1_port_disable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +101,7 @@ module sq_load_path
   always_ff @(posedge clk) begin
     s1_search_head <= search_head;
     s1_forward_disable <= forward_disable;
+    s1_port_disable <= port_forward_disable;
   end
 
   // The payload loads only with a valid load, so the broadcast to the tiles holds
@@ -140,6 +143,7 @@ module sq_load_path
   // S2 SAME-CYCLE BYPASS
   logic [LOADS-1:0]              s2_valid;
   logic                          s2_forward_disable;
+  logic [LOADS-1:0]              s2_port_disable;
   logic [LOADS*SEGMENT_BITS-1:0] s2_age_segment;
   logic [LOADS*BYTES-1:0]        s2_bypass_hit;
   logic [LOADS*DATA_BITS-1:0]    s2_bypass_data;
@@ -188,6 +192,7 @@ module sq_load_path
 
   always_ff @(posedge clk) begin
     s2_forward_disable <= s1_forward_disable;
+    s2_port_disable <= s1_port_disable;
   end
 
   // S3 AND S4 CARRY
@@ -195,6 +200,8 @@ module sq_load_path
   logic [LOADS-1:0]           s4_valid;
   logic                       s3_forward_disable;
   logic                       s4_forward_disable;
+  logic [LOADS-1:0]           s3_port_disable;
+  logic [LOADS-1:0]           s4_port_disable;
   logic [LOADS*BYTES-1:0]     s3_bypass_hit;
   logic [LOADS*BYTES-1:0]     s4_bypass_hit;
   logic [LOADS*DATA_BITS-1:0] s3_bypass_data;
@@ -223,6 +230,8 @@ module sq_load_path
   always_ff @(posedge clk) begin
     s3_forward_disable <= s2_forward_disable;
     s4_forward_disable <= s3_forward_disable;
+    s3_port_disable <= s2_port_disable;
+    s4_port_disable <= s3_port_disable;
     s3_bypass_hit <= s2_bypass_hit;
     s4_bypass_hit <= s3_bypass_hit;
     s3_bypass_data <= s2_bypass_data;
@@ -317,7 +326,7 @@ module sq_load_path
       .GROUPS (GROUPS)
     ) u_merge (
       .valid           (live),
-      .forward_disable (s4_forward_disable),
+      .forward_disable (s4_forward_disable | s4_port_disable[k]),
       .bypass_hit      (s4_bypass_hit[k*BYTES +: BYTES]),
       .bypass_data     (s4_bypass_data[k*DATA_BITS +: DATA_BITS]),
       .bypass_unready  (s4_bypass_unready[k]),

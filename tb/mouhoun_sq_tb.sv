@@ -91,6 +91,7 @@ module mouhoun_sq_tb;
 
   sq_bench     bench;
   string       test_name = "workload";
+  string       tests [$];
   int unsigned seed = 1;
   int          max_errors = 5;
   longint      watchdog_cycles = 30000;
@@ -155,7 +156,15 @@ module mouhoun_sq_tb;
   end
 
   // MAIN
+  // A list in +test= runs its tests one after another. Each test gets a new bench object, so it
+  // starts from the power-on reset with the generator of its single run.
   initial begin
+    int     start;
+    int     error_total;
+    longint cycle_total;
+    string  failed;
+    int     failed_count;
+
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
     if ($value$plusargs("test=%s", test_name))
@@ -164,9 +173,57 @@ module mouhoun_sq_tb;
       ;
     if ($value$plusargs("max_errors=%d", max_errors))
       ;
-    $display("bench: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
-    bench = new(test_name, seed, max_errors, $test$plusargs("trace"), period_ns / 2.0);
-    bench.run();
+
+    // test list
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    // tests in turn
+    error_total = 0;
+    cycle_total = 0;
+    failed = "";
+    failed_count = 0;
+    foreach (tests[i]) begin
+      $display("bench: test %s seed %0d clk period %0.3f ns", tests[i], seed, period_ns);
+      bench = new(tests[i], seed, max_errors, $test$plusargs("trace"), period_ns / 2.0);
+      bench.run();
+
+      // Hand over before a cycle with axi_clk_en low, since a new bench starts with it low.
+      // The divided clock then keeps its phase from one test to the next.
+      if (i < tests.size() - 1)
+        while (bench.en_next)
+          bench.tick();
+
+      cycle_total += bench.cycle;
+      error_total += bench.errors;
+      if (bench.errors > 0) begin
+        if (failed_count == 0)
+          failed = tests[i];
+        else
+          failed = {failed, ", ", tests[i]};
+        failed_count++;
+      end
+      if (tests.size() > 1) begin
+        if (bench.errors > 0)
+          $display("bench: test %s failed with %0d errors in %0d cycles", tests[i], bench.errors, bench.cycle);
+        else
+          $display("bench: test %s passed in %0d cycles", tests[i], bench.cycle);
+      end
+    end
+
+    // verdict
+    $display("FIGURE cycles %0d", cycle_total);
+    if (error_total == 0)
+      $display("BENCH PASS");
+    else if (failed_count == 1)
+      $display("BENCH FAIL %0d errors in test %s", error_total, failed);
+    else
+      $display("BENCH FAIL %0d errors in tests %s", error_total, failed);
+    $finish;
   end
 
   // CLOCK
@@ -182,7 +239,7 @@ module mouhoun_sq_tb;
   initial begin
     #(0.002);
     #(period_ns * real'(watchdog_cycles));
-    $display("BENCH FAIL watchdog at %0t in test %s", $time, test_name);
+    $display("BENCH FAIL watchdog at %0t in test %s", $time, bench.test_name);
     $finish;
   end
 

@@ -104,6 +104,7 @@ package sq_bench_pkg;
     bit          axi_rst = 0;
     bit          axi_seen = 0;
     int          axi_resets = 0;
+    longint      axi_reset_edge = -1;
     bit          sq_up = 0;
 
     // core-side flow control as the core keeps it
@@ -137,6 +138,9 @@ package sq_bench_pkg;
     longint      stat_flushes = 0;
     longint      stat_full_cycles = 0;
     longint      stat_slverr = 0;
+    longint      stat_checked = 0;           // results compared with the model
+    longint      stat_checked_disabled = 0;  // of them, loads on a disabled port
+    longint      directed_checks = 0;
 
     // addresses in use
     bit [40:0]   pool [8];
@@ -672,6 +676,11 @@ package sq_bench_pkg;
         if (seen != r)
           fail($sformatf("res%0d valid %0d hit %h replay %0d data %h, expected valid %0d hit %h replay %0d data %h",
                          p, seen.valid, seen.hit, seen.replay, seen.data, r.valid, r.hit, r.replay, r.data));
+        if (r.valid) begin
+          stat_checked++;
+          if (model.expected_on_disabled(cycle, p))
+            stat_checked_disabled++;
+        end
         if (seen.valid) begin
           if (presented_count[p] > 0) begin
             int latency;
@@ -795,8 +804,10 @@ package sq_bench_pkg;
           core_release_edge = cycle;
         end
         if (!cur_aresetn) begin
-          if (!axi_rst)
+          if (!axi_rst) begin
             axi_resets++;
+            axi_reset_edge = cycle;
+          end
           axi_rst = 1;
           axi_seen = 1;
           model.reset_axi();
@@ -1063,15 +1074,33 @@ package sq_bench_pkg;
     endtask
 
     // DIRECTED CASES
+    typedef struct {
+      string  name;
+      longint results;
+      longint disabled;
+      longint directed;
+    } case_count_t;
+
     string       case_name;
     int          case_errors = 0;
+    case_count_t case_start;
+    case_count_t case_counts [$];
 
     function void case_begin(string name);
       case_name = name;
       case_errors = errors;
+      case_start.results = stat_checked;
+      case_start.disabled = stat_checked_disabled;
+      case_start.directed = directed_checks;
     endfunction
 
     function void case_end();
+      case_count_t n;
+      n.name = case_name;
+      n.results = stat_checked - case_start.results;
+      n.disabled = stat_checked_disabled - case_start.disabled;
+      n.directed = directed_checks - case_start.directed;
+      case_counts.push_back(n);
       $display("CASE %s: %s", case_name, (errors == case_errors) ? "pass" : "fail");
     endfunction
 
@@ -1495,6 +1524,428 @@ package sq_bench_pkg;
                         $sformatf("wrap pick in segment %0d, slot %0d", s, top[c]));
         flush_all();
       end
+    endtask
+
+    // PORT DISABLE CASES
+    bit [40:0]   probe_addr [3];
+    bit [63:0]   probe_data [3];
+    bit [40:0]   probe_miss;
+
+    function bit [2:0] disabled_ports(bit [3:0] control);
+      return control[0] ? 3'b111 : control[3:1];
+    endfunction
+
+    function void expect_exact(longint c, int p, bit [7:0] hit, bit [63:0] data, bit replay, string what);
+      result_t r;
+      r = result_at(c, p);
+      directed_checks++;
+      if (!r.valid || r.hit != hit || r.data != data || r.replay != replay)
+        fail($sformatf("%s: load of cycle %0d on port %0d gave valid %0d hit %h replay %0d data %h, expected hit %h replay %0d data %h",
+                       what, c, p, r.valid, r.hit, r.replay, r.data, hit, replay, data));
+    endfunction
+
+    task check_control(bit [3:0] value, string what);
+      bit [31:0] data;
+      axi_read(REG_CONTROL, data);
+      directed_checks++;
+      if (data != {28'b0, value})
+        fail($sformatf("%s: CONTROL reads %h, expected %h", what, data, value));
+    endtask
+
+    // Reserved bits and the upper strobes are random.
+    task set_control(bit [3:0] value);
+      axi_write(REG_CONTROL, {28'(rng.next()), value}, {3'(rng.next()), 1'b1});
+      check_control(value, "CONTROL write");
+    endtask
+
+    // Word 0 has data on every byte, word 1 on bytes 3:0, and word 2 has no data yet.
+    task place_probe_stores();
+      drain_all();
+      for (int i = 0; i < 3; i++) begin
+        probe_addr[i] = 41'(rng.next());
+        probe_data[i] = rng.next();
+      end
+      probe_miss = 41'(rng.next());
+      put_alloc(0, probe_addr[0], 8'hff, probe_data[0], 1);
+      put_alloc(1, probe_addr[1], 8'h0f, probe_data[1], 1);
+      tick();
+      put_alloc(0, probe_addr[2], 8'hff, probe_data[2], 0);
+      tick();
+    endtask
+
+    function void put_probe(int p, int kind);
+      case (kind)
+        0:       put_load(p, probe_addr[0], 8'hff, model.tail);
+        1:       put_load(p, probe_addr[1], 8'h3c, model.tail);
+        2:       put_load(p, probe_addr[1], 8'hf0, model.tail);
+        3:       put_load(p, probe_addr[2], 8'hff, model.tail);
+        default: put_load(p, probe_miss, 8'hff, model.tail);
+      endcase
+    endfunction
+
+    // Kinds 2 and 4 have no older store on their bytes, so a disabled port must not replay them.
+    function void expect_probe(longint c, int p, int kind, bit disabled, string what);
+      case (kind)
+        0:
+          if (disabled)
+            expect_exact(c, p, 8'h00, 64'b0, 1, what);
+          else
+            expect_exact(c, p, 8'hff, probe_data[0], 0, what);
+        1:
+          if (disabled)
+            expect_exact(c, p, 8'h00, 64'b0, 1, what);
+          else
+            expect_exact(c, p, 8'h0c, {32'b0, probe_data[1][31:16], 16'b0}, 0, what);
+        3:       expect_exact(c, p, 8'h00, 64'b0, 1, what);
+        default: expect_exact(c, p, 8'h00, 64'b0, 0, what);
+      endcase
+    endfunction
+
+    // Every kind on every port, one cycle each.
+    task probe_ports(bit [2:0] disabled, string what);
+      longint first;
+      first = cycle;
+      for (int k = 0; k < 5; k++) begin
+        for (int p = 0; p < LOADS; p++)
+          put_probe(p, (k + p) % 5);
+        tick();
+      end
+      ticks(6);
+      for (int k = 0; k < 5; k++)
+        for (int p = 0; p < LOADS; p++)
+          expect_probe(first + k, p, (k + p) % 5, disabled[p], what);
+    endtask
+
+    // Port bits set together, then cleared one at a time.
+    task port_bits_case(bit [2:0] ports);
+      place_probe_stores();
+      case_begin($sformatf("port bits 3:1 at %b", ports));
+      probe_ports(3'b000, "before the write");
+      set_control({ports, 1'b0});
+      probe_ports(ports, "port bits set");
+      for (int p = 0; p < LOADS; p++) begin
+        if (!ports[p])
+          continue;
+        ports[p] = 0;
+        set_control({ports, 1'b0});
+        probe_ports(ports, "port bits cleared one at a time");
+      end
+      case_end();
+    endtask
+
+    task global_bit_case(int port);
+      bit [3:0] port_bit;
+      port_bit = 4'b0010 << port;
+      place_probe_stores();
+      case_begin($sformatf("bit 0 with port %0d", port));
+      set_control(port_bit | 4'b0001);
+      probe_ports(3'b111, "bit 0 and a port bit");
+      set_control(port_bit);
+      probe_ports(3'b001 << port, "bit 0 cleared, port bit kept");
+      set_control(4'b0001);
+      probe_ports(3'b111, "bit 0 alone");
+      set_control(port_bit | 4'b0001);
+      set_control(0);
+      probe_ports(3'b000, "both cleared");
+      case_end();
+    endtask
+
+    // Loads on every port in every cycle of a CONTROL write, so that one is presented in
+    // the cycle whose edge completes the write and one in the cycle after it.
+    task control_edge(bit [3:0] from, bit [3:0] to, bit [3:0] strobe);
+      bit [3:0] after;
+      longint   first;
+      longint   last;
+      longint   posted;
+      int       guard;
+      set_control(from);
+      after = strobe[0] ? to : from;
+      first = cycle;
+      posted = cycle;
+      axi_post_write(REG_CONTROL, {28'(rng.next()), to}, strobe);
+      guard = 0;
+      while ((axi_busy || axi_queue.size() > 0 || cycle < w_complete_cycle + 3) && guard < 100) begin
+        for (int p = 0; p < LOADS; p++)
+          put_probe(p, int'((cycle + p) % 2));
+        tick();
+        guard++;
+      end
+      last = cycle - 1;
+      ticks(6);
+      if (w_complete_cycle < posted || w_complete_cycle + 2 > last) begin
+        fail($sformatf("CONTROL write completed at %0d, outside the loads of cycles %0d to %0d",
+                       w_complete_cycle, first, last));
+        return;
+      end
+      for (longint c = first; c <= last; c++) begin
+        bit [2:0] disabled;
+        disabled = disabled_ports((c <= w_complete_cycle) ? from : after);
+        for (int p = 0; p < LOADS; p++)
+          expect_probe(c, p, int'((c + p) % 2), disabled[p],
+                       $sformatf("CONTROL %h to %h, strobe %b, edge %0d", from, to, strobe, w_complete_cycle));
+      end
+      check_control(after, "after the write");
+    endtask
+
+    task control_edge_case(int port);
+      bit [3:0] port_bit;
+      bit [3:0] next_bit;
+      port_bit = 4'b0010 << port;
+      next_bit = 4'b0010 << ((port + 1) % LOADS);
+      place_probe_stores();
+      case_begin($sformatf("CONTROL write edge on port %0d", port));
+      control_edge(4'b0000, port_bit, 4'b0001);
+      control_edge(port_bit, 4'b0000, 4'b1111);
+      control_edge(4'b0001, port_bit, 4'b0011);
+      control_edge(port_bit, 4'b0001, 4'b0001);
+      control_edge(port_bit, next_bit, 4'b1001);
+      control_edge(port_bit | 4'b0001, 4'b0000, 4'b0101);
+      control_edge(port_bit, 4'b0000, 4'b1110);
+      control_edge(port_bit, 4'b0000, 4'b0000);
+      set_control(0);
+      case_end();
+    endtask
+
+    // Random CONTROL writes and reads under random traffic; every result goes to the model.
+    task control_traffic_case();
+      bit [3:0]  value;
+      bit [31:0] data;
+      bit [3:0]  strobe;
+      drain_all();
+      case_begin("CONTROL writes in load traffic");
+      ctl.k_pool = 2;
+      ctl.k_load = 100;
+      ctl.k_alloc = 70;
+      ctl.k_burst = 50;
+      ctl.k_data_valid = 80;
+      ctl.k_data_write = 50;
+      ctl.k_retire = 60;
+      ctl.k_drain_ready = 60;
+      ctl.k_old_age = 30;
+      ctl.k_flush = 5;
+      ctl.k_axi_gap = 30;
+      ctl.k_axi_ready = 60;
+      ctl.background = 1;
+      value = 0;
+      for (int i = 0; i < 32; i++) begin
+        data = 32'(rng.next());
+        if (rng.chance(60))
+          data[0] = 0;
+        strobe = rng.chance(80) ? 4'(rng.next()) | 4'b0001 : 4'(rng.next());
+        if (strobe[0])
+          value = data[3:0];
+        axi_write(REG_CONTROL, data, strobe);
+        ticks(int'(rng.below(12)));
+        if (i % 2 == 1)
+          check_control(value, "CONTROL under traffic");
+        else
+          ticks(10);
+      end
+      ctl.k_flush = 0;
+      background_off();
+      set_control(0);
+      drain_all();
+      ticks(6);
+      case_end();
+    endtask
+
+    // Result of a load of the replay case, presented in cycle c.
+    function void expect_replay_load(longint c, int p, bit disabled, longint data_cycle, longint handshake,
+                                     bit [63:0] d, string what);
+      if (handshake >= 0 && c >= handshake + DRAIN_DELAY)
+        expect_exact(c, p, 8'h00, 64'b0, 0, what);
+      else if (disabled || data_cycle < 0 || c <= data_cycle)
+        expect_exact(c, p, 8'h00, 64'b0, 1, what);
+      else
+        expect_exact(c, p, 8'hff, d, 0, what);
+    endfunction
+
+    // A load on the port that replays is presented again in the cycle after its result, six
+    // cycles after the last time, and six of them keep the port busy in every cycle. The
+    // other ports take a new load of the same word in every cycle.
+    task replay_case(int port);
+      bit [40:0] a;
+      bit [63:0] d;
+      bit [7:0]  pointer;
+      longint    copies [$];
+      longint    others [$];
+      longint    write_edge [3];
+      longint    posted;
+      longint    data_cycle;
+      longint    handshake;
+      int        writes;
+      int        fresh;
+      int        guard;
+      bit        retired;
+      int        replays_disabled;
+      int        forwards_enabled;
+      int        window_left;
+
+      drain_all();
+      case_begin($sformatf("replayed load on port %0d", port));
+      a = 41'(rng.next());
+      d = rng.next();
+      pointer = model.tail;
+      put_alloc(0, a, 8'hff, d, 0);
+      tick();
+      write_edge = '{-1, -1, -1};
+      posted = -1;
+      data_cycle = -1;
+      handshake = -1;
+      writes = 0;
+      fresh = 6;
+      retired = 0;
+      replays_disabled = 0;
+      forwards_enabled = 0;
+      window_left = 0;
+      guard = 0;
+      while (guard < 400) begin
+        bit presented;
+        presented = 0;
+
+        // completion edge of the last write
+        if (writes > 0 && write_edge[writes - 1] < 0 && w_complete_cycle >= posted)
+          write_edge[writes - 1] = w_complete_cycle;
+
+        // results of the loads of six cycles ago
+        if (copies.size() > 0 && copies[0] == cycle - 6) begin
+          longint   c;
+          bit       disabled;
+          result_t  r;
+          c = copies.pop_front();
+          disabled = (write_edge[0] >= 0 && c > write_edge[0] && (write_edge[1] < 0 || c <= write_edge[1])) ||
+                     (write_edge[2] >= 0 && c > write_edge[2]);
+          expect_replay_load(c, port, disabled, data_cycle, handshake, d, "replayed load");
+          r = result_at(c, port);
+          if (r.replay) begin
+            put_load(port, a, 8'hff, pointer + 1);
+            copies.push_back(cycle);
+            presented = 1;
+            if (disabled && data_cycle >= 0 && c > data_cycle)
+              replays_disabled++;
+          end else if (handshake >= 0 && disabled) begin
+            window_left++;
+          end else if (r.hit != 0 && write_edge[1] >= 0 && c > write_edge[1]) begin
+            forwards_enabled++;
+          end
+        end
+        if (others.size() > 0 && others[0] == cycle - 6) begin
+          longint c;
+          c = others.pop_front();
+          for (int p = 0; p < LOADS; p++)
+            if (p != port)
+              expect_replay_load(c, p, 0, data_cycle, handshake, d, "load on an enabled port");
+        end
+
+        // disable, data write, enable, disable again, then retire and drain
+        if (writes == 0 && fresh == 0) begin
+          axi_post_write(REG_CONTROL, 32'b0010 << port);
+          posted = cycle;
+          writes = 1;
+        end
+        if (writes == 1 && write_edge[0] >= 0 && data_cycle < 0 && cycle > write_edge[0] + 6) begin
+          put_data(0, pointer[6:0], d);
+          data_cycle = cycle;
+        end
+        if (writes == 1 && data_cycle >= 0 && cycle > data_cycle + 12) begin
+          axi_post_write(REG_CONTROL, 32'b0);
+          posted = cycle;
+          writes = 2;
+        end
+        if (writes == 2 && write_edge[1] >= 0 && copies.size() == 0) begin
+          axi_post_write(REG_CONTROL, 32'b0010 << port);
+          posted = cycle;
+          writes = 3;
+        end
+        if (writes == 3 && write_edge[2] >= 0 && !retired) begin
+          if (fresh == 0 && copies.size() == 0)
+            fresh = 6;
+          if (cycle > write_edge[2] + 12) begin
+            ctl.drive.retire = 1;
+            retired = 1;
+          end
+        end
+        ctl.drive.drain_ready = retired;
+        if (writes == 3 && handshake >= 0 && copies.size() == 0 && fresh == 0)
+          break;
+
+        // new loads
+        if (!presented && fresh > 0) begin
+          put_load(port, a, 8'hff, pointer + 1);
+          copies.push_back(cycle);
+          fresh--;
+        end
+        for (int p = 0; p < LOADS; p++)
+          if (p != port)
+            put_load(p, a, 8'hff, pointer + 1);
+        others.push_back(cycle);
+
+        tick();
+        if (retired && handshake < 0 && o.drain_valid && applied.drain_ready)
+          handshake = cycle - 1;
+        guard++;
+      end
+      if (guard >= 400)
+        fail($sformatf("the replay case on port %0d does not complete", port));
+      ticks(6);
+      while (others.size() > 0) begin
+        longint c;
+        c = others.pop_front();
+        for (int p = 0; p < LOADS; p++)
+          if (p != port)
+            expect_replay_load(c, p, 0, data_cycle, handshake, d, "load on an enabled port");
+      end
+      if (replays_disabled == 0 || forwards_enabled == 0 || window_left == 0)
+        fail($sformatf("replay case on port %0d: %0d replays with data while disabled, %0d forwards after the enable, %0d ends after the drain",
+                       port, replays_disabled, forwards_enabled, window_left));
+      set_control(0);
+      case_end();
+    endtask
+
+    // AXI reset alone with port bits set and loads on every port in every cycle.
+    task axi_reset_case(bit [3:0] value, bit phase);
+      longint    first;
+      longint    last;
+      longint    edge_before;
+      longint    reset_start;
+      place_probe_stores();
+      case_begin($sformatf("AXI reset with CONTROL at %h", value));
+      set_control(value);
+      first = cycle;
+      edge_before = axi_reset_edge;
+      reset_start = -1;
+      for (int k = 0; k < 16; k++) begin
+        if (k >= 3 && reset_start < 0 && en_next == phase) begin
+          ctl.aresetn_next = 0;
+          axi_drop();
+          reset_start = cycle;
+        end else if (!ctl.aresetn_next && cycle == reset_start + 4) begin
+          ctl.aresetn_next = 1;
+          axi_post_read(REG_CONTROL);
+        end
+        for (int p = 0; p < LOADS; p++)
+          put_probe(p, int'((cycle + p) % 2));
+        tick();
+      end
+      last = cycle - 1;
+      ticks(6);
+      if (axi_reset_edge == edge_before || axi_reset_edge >= last) begin
+        fail("the AXI reset was not taken during the loads");
+        return;
+      end
+      for (longint c = first; c <= last; c++) begin
+        bit [2:0] disabled;
+        disabled = disabled_ports((c <= axi_reset_edge) ? value : 4'b0000);
+        for (int p = 0; p < LOADS; p++)
+          expect_probe(c, p, int'((c + p) % 2), disabled[p],
+                       $sformatf("AXI reset at %0d with CONTROL %h", axi_reset_edge, value));
+      end
+      axi_wait();
+      directed_checks++;
+      if (axi_rdata != 0)
+        fail($sformatf("CONTROL reads %h in the first access after the AXI reset", axi_rdata));
+      probe_ports(3'b000, "after the AXI reset");
+      case_end();
     endtask
 
     // TESTS
@@ -2222,6 +2673,22 @@ package sq_bench_pkg;
       axi_read(REG_CONTROL, data);
       axi_write(REG_CONTROL | 12'h3, 32'h0, 4'b0001);
       axi_read(REG_CONTROL | 12'h2, data);
+      // bits 3:0 with the reserved bits written as 1
+      for (int v = 0; v < 16; v++) begin
+        axi_write(REG_CONTROL, 32'hfffffff0 | 32'(v));
+        check_control(4'(v), "CONTROL with reserved bits set");
+      end
+      axi_write(REG_CONTROL, 32'h0000000a, 4'b0001);
+      check_control(4'ha, "CONTROL written by byte 0 alone");
+      // no change without wstrb[0]
+      axi_write(REG_CONTROL, 32'hfffffff5, 4'b1110);
+      check_control(4'ha, "CONTROL write without byte 0");
+      axi_write(REG_CONTROL, 32'h00000005, 4'b0000);
+      check_control(4'ha, "CONTROL write without strobes");
+      axi_write(REG_CONTROL, 32'hfffffff5, 4'b0001);
+      check_control(4'h5, "CONTROL written by byte 0 alone");
+      axi_write(REG_CONTROL, 32'h0);
+      check_control(4'h0, "CONTROL cleared");
       axi_write(REG_READ_INDEX, 32'hffffffff);
       axi_read(REG_READ_INDEX, data);
       axi_write(REG_READ_INDEX, 32'h2a, 4'b0001);
@@ -2518,6 +2985,41 @@ package sq_bench_pkg;
       read_all_registers();
     endtask
 
+    // Forwarding disable by load port, CONTROL bits 3:1.
+    task test_port_disable();
+      ctl.k_axi_gap = 0;
+      ctl.k_axi_ready = 70;
+      for (int ports = 1; ports < 8; ports++)
+        port_bits_case(3'(ports));
+      for (int p = 0; p < LOADS; p++)
+        global_bit_case(p);
+      for (int p = 0; p < LOADS; p++)
+        control_edge_case(p);
+      control_traffic_case();
+      for (int p = 0; p < LOADS; p++)
+        replay_case(p);
+      axi_reset_case(4'b1110, 0);
+      axi_reset_case(4'b1111, 1);
+      axi_reset_case(4'b0010, 1);
+      axi_reset_case(4'b0100, 0);
+      axi_reset_case(4'b1000, 1);
+      drain_all();
+      ticks(6);
+      read_all_registers();
+
+      // checks by case
+      foreach (case_counts[i]) begin
+        $display("CHECKS %s: %0d results against the model, %0d of them on a disabled port, %0d directed",
+                 case_counts[i].name, case_counts[i].results, case_counts[i].disabled, case_counts[i].directed);
+        if (case_counts[i].disabled == 0 || case_counts[i].results == case_counts[i].disabled ||
+            case_counts[i].directed == 0)
+          fail($sformatf("case %s checked no load on a disabled port, none on an enabled one, or nothing directed",
+                         case_counts[i].name));
+      end
+      if (case_counts.size() != 22)
+        fail($sformatf("%0d cases ran, expected 22", case_counts.size()));
+    endtask
+
 
     // Inputs of the cycle that starts, as the module drives them.
     function void begin_cycle();
@@ -2572,6 +3074,7 @@ package sq_bench_pkg;
         "reset_axi":      test_reset_axi();
         "reset_transfer": test_reset_transfer();
         "random":         test_random();
+        "port_disable":   test_port_disable();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       ticks(8);
@@ -2582,12 +3085,6 @@ package sq_bench_pkg;
                stat_errors, stat_full_cycles, core_resets, axi_resets, stat_slverr);
       if (test_name == "workload")
         $display("FIGURE load_latency_max %0d", latency_max);
-      $display("FIGURE cycles %0d", cycle);
-      if (errors > 0)
-        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
-      else
-        $display("BENCH PASS");
-      $finish;
     endtask
   endclass
 

@@ -76,7 +76,7 @@ package sq_ref_pkg;
     bit [7:0]  search_head;
     bit [31:0] counter [COUNTERS];
     bit        error_flag;
-    bit        forward_disable;
+    bit [3:0]  control;
     bit [6:0]  read_index;
     entry_t    read_entry;
   } snapshot_t;
@@ -158,7 +158,7 @@ package sq_ref_pkg;
     bit [7:0]  tail;
     bit [7:0]  search_head;
     longint    release_at [$];
-    bit        forward_disable;
+    bit [3:0]  control;         // bit 0 every port, bit p+1 port p
     bit [6:0]  read_index;
     bit [31:0] counter [COUNTERS];
     bit        error_flag;
@@ -166,6 +166,7 @@ package sq_ref_pkg;
     // expected results by cycle
     result_t   expected [8][LOADS];
     longint    expected_cycle [8][LOADS];
+    bit        expected_disabled [8][LOADS];
 
     // L1 data cache behind the drain port, write latency DRAIN_DELAY
     bit [63:0] l1_data [bit [40:0]];
@@ -214,8 +215,12 @@ package sq_ref_pkg;
     endfunction
 
     function void reset_axi();
-      forward_disable = 0;
+      control = 0;
       read_index = 0;
+    endfunction
+
+    function bit port_disabled(int port);
+      return control[0] || control[port + 1];
     endfunction
 
     function int unsigned st_free();
@@ -271,7 +276,7 @@ package sq_ref_pkg;
     // LOAD SEARCH
     function result_t search(bit [40:0] addr, bit [7:0] mask, bit [7:0] age,
                              bit [1:0] bypass_kept, bit [1:0][7:0] bypass_pointer,
-                             core_in_t in);
+                             core_in_t in, bit disabled);
       result_t   r;
       bit [7:0]  open_bytes;
       bit [7:0]  pending_bytes;
@@ -313,7 +318,7 @@ package sq_ref_pkg;
           for (int b = 0; b < 8; b++) begin
             if (open_bytes[b] && e_mask[b]) begin
               open_bytes[b] = 0;
-              if (e_ready && !forward_disable) begin
+              if (e_ready && !disabled) begin
                 r.hit[b] = 1;
                 r.data[8*b +: 8] = e_data[8*b +: 8];
               end else begin
@@ -348,6 +353,13 @@ package sq_ref_pkg;
                                  c, addr, b, merged[8*b +: 8], newest[8*b +: 8]);
         end
       end
+    endfunction
+
+    // Whether the load behind the result of cycle c had its port disabled.
+    function bit expected_on_disabled(longint c, int port);
+      int slot;
+      slot = int'(c % 8);
+      return expected_cycle[slot][port] == c && expected_disabled[slot][port];
     endfunction
 
     function bit expected_result(longint c, int port, output result_t r);
@@ -410,11 +422,12 @@ package sq_ref_pkg;
         if (in.ld_valid[p]) begin
           result_t r;
           int slot;
-          r = search(in.ld_addr[p][43:3], in.ld_mask[p], in.ld_age[p], kept, pointer, in);
+          r = search(in.ld_addr[p][43:3], in.ld_mask[p], in.ld_age[p], kept, pointer, in, port_disabled(p));
           check_l1_merge(c, in.ld_addr[p][43:3], in.ld_mask[p], in.ld_age[p], r);
           slot = int'((c + RESULT_LATENCY) % 8);
           expected[slot][p] = r;
           expected_cycle[slot][p] = c + RESULT_LATENCY;
+          expected_disabled[slot][p] = port_disabled(p);
         end
       end
 
@@ -505,7 +518,7 @@ package sq_ref_pkg;
       case (a)
         REG_CONTROL:
           if (strb[0])
-            forward_disable = data[0];
+            control = data[3:0];
         REG_ERROR:
           if (strb[0] && data[0])
             error_flag = errors_in_cycle > 0;
@@ -530,7 +543,7 @@ package sq_ref_pkg;
       for (int k = 0; k < COUNTERS; k++)
         s.counter[k] = counter[k];
       s.error_flag = error_flag;
-      s.forward_disable = forward_disable;
+      s.control = control;
       s.read_index = read_index;
       s.read_entry = entry[read_index];
       history[int'(c % HISTORY)] = s;
@@ -546,7 +559,7 @@ package sq_ref_pkg;
       value = 0;
       care = 32'hffffffff;
       case (a)
-        REG_CONTROL:    value = {31'b0, s.forward_disable};
+        REG_CONTROL:    value = {28'b0, s.control};
         REG_POINTERS:   value = {s.search_head, s.tail, s.commit, s.head};
         REG_ERROR:      value = {31'b0, s.error_flag};
         REG_READ_INDEX: value = {25'b0, s.read_index};

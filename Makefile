@@ -220,42 +220,33 @@ clean-tile:
 include flow/mouhoun_sq/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
-include flow/mouhoun_sq_eco/eco.mk
 include scripts/handoff.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, release 1.1's ECO included, then the
-# command at each level and the project's own checks on both top databases.
+# Every level from its sources to GDS, then the command at each level and the
+# project's own checks.
 # Each check runs even when one before it failed, and the target fails at the
 # end if any did. The command ends without an error when each miss it finds
 # stands in signoff/pending (SIGNOFF OPEN), but only SIGNOFF PASS signs a
-# level off, so the target fails unless all three say so.
-SIGNOFF_TOPS   = mouhoun_sq mouhoun_sq_eco
-SIGNOFF_CHECKS = targets-sq_tile targets-mouhoun_sq targets-mouhoun_sq_eco \
+# level off, so the target fails unless both levels say so. The top's run
+# reads the tile's, so it follows it.
+SIGNOFF_LEVELS = sq_tile mouhoun_sq
+SIGNOFF_CHECKS = targets-sq_tile targets-mouhoun_sq \
                  check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
-                 check-scan-mouhoun_sq_eco check-fourstate-eco check-flat-eco check-ir-eco \
                  check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad
 
-# The tops' runs read the tile's, so they follow it, side by side: each
-# writes its record under a lock.
 .PHONY: signoff signoff-layout targets-sq_tile targets-mouhoun_sq
 signoff:
 	$(MAKE) signoff-layout
 	@mkdir -p build/logs
 	@failed=""; \
-	$(MAKE) signoff-sq_tile 2>&1 | tee build/logs/signoff-sq_tile.log || failed="$$failed signoff-sq_tile"; \
-	for level in $(SIGNOFF_TOPS); do \
-	  ($(MAKE) signoff-$$level > build/logs/signoff-$$level.log 2>&1; echo $$? > build/logs/signoff-$$level.rc) & \
-	done; \
-	wait; \
-	for level in $(SIGNOFF_TOPS); do \
-	  cat build/logs/signoff-$$level.log; \
-	  test "$$(cat build/logs/signoff-$$level.rc)" = 0 || failed="$$failed signoff-$$level"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) signoff-$$level 2>&1 | tee build/logs/signoff-$$level.log || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check 2>&1 | tee build/logs/$$check.log || failed="$$failed $$check"; \
 	done; \
-	for level in sq_tile $(SIGNOFF_TOPS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  grep -qE "^SIGNOFF PASS $$level(:| |$$)" build/logs/signoff-$$level.log || failed="$$failed $$level-not-signed-off"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
@@ -264,7 +255,6 @@ signoff:
 signoff-layout:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final top-views
-	$(MAKE) eco-synth eco-final eco-views
 
 signoff-%:
 	$(SIGNOFF) signoff/$*.toml -j $(THREADS) --record
@@ -283,18 +273,17 @@ model:
 	$(MAKE) -C model model
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels and of release 1.1's patched copy run
-# beside the tile's flow through placement.
+# The function checks of both levels run beside the tile's flow through
+# placement.
 CI          = build/ci
 SIGNOFF     = signoff run
 CI_CHECKS   = lock,design,bench,coverage,mutants
 TARGETS     = $(OPENROAD) scripts/check_targets.tcl
 
 ci:
-	$(MAKE) eco-source
-	$(MAKE) -j4 ci-function-sq_tile ci-function-mouhoun_sq ci-function-mouhoun_sq_eco ci-tile
+	$(MAKE) -j3 ci-function-sq_tile ci-function-mouhoun_sq ci-tile
 	$(MAKE) ci-top
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function-%:
 	@mkdir -p $(CI)

@@ -331,17 +331,14 @@ def views(level):
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off set of both levels.")
     parser.add_argument("--dir", required=True, help="the hand-off folder, with one folder a level")
-    parser.add_argument("--top-release", action="append", default=[],
-                        help="a further folder of top views, of another release")
     arguments = parser.parse_args()
 
     checked = 0
     problems = []
-    folders = [(TILE, TILE), (TOP, TOP)] + [(folder, TOP) for folder in arguments.top_release]
-    for folder, level in folders:
+    for level in (TILE, TOP):
         for name, check in views(level):
-            view = f"{folder}/{name}"
-            path = os.path.join(arguments.dir, folder, name)
+            view = f"{level}/{name}"
+            path = os.path.join(arguments.dir, level, name)
             checked += 1
             if not os.path.isfile(path):
                 problems.append(f"{view} is missing")

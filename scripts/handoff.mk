@@ -2,16 +2,14 @@
 
 # HAND-OFF SET
 # GDS, abstract, timing views, netlist, parasitics and constraints of both
-# levels, one folder a level, and release 1.1's top in a folder of its own
-# beside release 1.0.1's. The parasitics are sign-off's own extraction at
+# levels, one folder a level. The parasitics are sign-off's own extraction at
 # each of its corners, so each level's sign-off run must have read the same
 # final database. The top's mode files are shipped with mouhoun_sq.sdc, which
 # sources them from its own folder.
 HANDOFF         ?= build/handoff
 HANDOFF_RUNS    ?= build/signoff
 HANDOFF_CORNERS  = SS TT FF
-HANDOFF_ECO      = mouhoun_sq_1.1
-HANDOFF_CHECK    = python3 scripts/check_handoff.py --top-release $(HANDOFF_ECO)
+HANDOFF_CHECK    = python3 scripts/check_handoff.py
 
 # $(1) is the level and $(2) its build folder.
 define HANDOFF_PARASITICS
@@ -26,12 +24,11 @@ define HANDOFF_PARASITICS
 	done
 endef
 
-handoff: tile-views top-views eco-views $(TILE)/final.gds $(TOP)/final.gds $(ECO)/final.gds
+handoff: tile-views top-views $(TILE)/final.gds $(TOP)/final.gds
 	$(call HANDOFF_PARASITICS,sq_tile,$(TILE))
 	$(call HANDOFF_PARASITICS,mouhoun_sq,$(TOP))
-	$(call HANDOFF_PARASITICS,mouhoun_sq_eco,$(ECO))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq $(HANDOFF)/$(HANDOFF_ECO)
+	mkdir -p $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq
 
 	cp $(TILE)/final.gds $(HANDOFF)/sq_tile/sq_tile.gds
 	cp $(TILE_VIEWS)/sq_tile.lef $(TILE_VIEWS)/sq_tile.v $(HANDOFF)/sq_tile/
@@ -50,13 +47,6 @@ handoff: tile-views top-views eco-views $(TILE)/final.gds $(TOP)/final.gds $(ECO
 	  done; \
 	done
 
-	cp $(ECO)/final.gds $(HANDOFF)/$(HANDOFF_ECO)/mouhoun_sq.gds
-	cp $(ECO_VIEWS)/mouhoun_sq.lef $(ECO_VIEWS)/mouhoun_sq.v $(HANDOFF)/$(HANDOFF_ECO)/
-	cp $(foreach corner,$(TILE_CORNERS),$(ECO_VIEWS)/mouhoun_sq_$(corner).lib) $(HANDOFF)/$(HANDOFF_ECO)/
-	cp $(TOP_SDC) $(HANDOFF)/$(HANDOFF_ECO)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_RUNS)/mouhoun_sq_eco/parasitics/$$corner.spef $(HANDOFF)/$(HANDOFF_ECO)/mouhoun_sq_$$corner.spef; \
-	done
 	$(MAKE) --no-print-directory check-handoff
 
 check-handoff:
@@ -64,23 +54,23 @@ check-handoff:
 	$(HANDOFF_CHECK) --dir $(HANDOFF) 2>&1 | tee $(CHECKS)/handoff.log
 
 # The check must fail on a copy of the set with the tile's TT view emptied,
-# the top's FF parasitics and release 1.1's func constraints left out, and
-# the tile's structure cut from the top's GDS.
+# the top's FF parasitics and func constraints left out, and the tile's
+# structure cut from the top's GDS.
 HANDOFF_BAD ?= $(CHECKS)/handoff_bad
 check-handoff-bad:
 	@test -d $(HANDOFF) || { echo "check-handoff-bad: no hand-off set in $(HANDOFF)"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
-	cp -r $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq $(HANDOFF)/$(HANDOFF_ECO) $(HANDOFF_BAD)/
+	cp -r $(HANDOFF)/sq_tile $(HANDOFF)/mouhoun_sq $(HANDOFF_BAD)/
 	: > $(HANDOFF_BAD)/sq_tile/sq_tile_TT.lib
 	rm $(HANDOFF_BAD)/mouhoun_sq/mouhoun_sq_FF.spef
-	rm $(HANDOFF_BAD)/$(HANDOFF_ECO)/mouhoun_sq_func.sdc
+	rm $(HANDOFF_BAD)/mouhoun_sq/mouhoun_sq_func.sdc
 	python3 tests/cases/gds_drop_structure.py sq_tile $(HANDOFF)/mouhoun_sq/mouhoun_sq.gds \
 	  $(HANDOFF_BAD)/mouhoun_sq/mouhoun_sq.gds
 	! $(HANDOFF_CHECK) --dir $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1
 	grep -q "^handoff: sq_tile/sq_tile_TT.lib is empty$$" $(HANDOFF_BAD).log
 	grep -q "^handoff: mouhoun_sq/mouhoun_sq_FF.spef is missing$$" $(HANDOFF_BAD).log
-	grep -q "^handoff: $(HANDOFF_ECO)/mouhoun_sq_func.sdc is missing$$" $(HANDOFF_BAD).log
+	grep -q "^handoff: mouhoun_sq/mouhoun_sq_func.sdc is missing$$" $(HANDOFF_BAD).log
 	grep -q "^handoff: mouhoun_sq/mouhoun_sq.gds has no structure sq_tile" $(HANDOFF_BAD).log
 	grep -q "^check_handoff: .* FAIL$$" $(HANDOFF_BAD).log
 	@echo "check-handoff-bad: the bad set failed as expected"

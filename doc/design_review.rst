@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through it, a
 every fault that a case showed is listed below with the fix now in the specification.
 Rows 16 to 19 come from a second review of the plan, and each of those faults was
 confirmed. Rows 21 to 27 come from a review of release 1.1's plan (plan, section
-Release 1.1), made before its RTL patch and ECO script were written. Tests are runs of the top-level testbench, which passed on the RTL at the
-commit that added it.
+Release 1.1), made before its RTL patch and ECO script were written. Rows 28 to 40
+come from a review of release 1.2's plan (plan, section Release 1.2), made before its
+spare-cell scripts ran. Tests are runs of the top-level testbench, which passed on
+the RTL at the commit that added it.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,108 @@ commit that added it.
      - The interface specification now states these (sections Clocks and resets,
        AXI4-Lite port, Register map, Result rules, Cases where requests meet).
      - test=port_disable, test=axi, test=reset_axi
+   * - 28
+     - Spare flops are registers that neither the RTL nor the synthesized netlist has,
+       with a tied clock and an open output; if equiv or rtl reject them, release 1.2
+       cannot sign off.
+     - serious
+     - A probe on a copy of release 1.0.1's routed tile with a spare group added runs
+       sign-off's equiv, rtl, structure and constrained checks before the build. If the
+       command rejects an unobservable register, the item is pending with a 'tool:'
+       reason as the plan says, and the spares stay.
+     - probe on release 1.0.1's tile; sign-off equiv, rtl and structure of release 1.2
+       at both levels
+   * - 29
+     - A later change that uses spare flop ``spare_03_sdfh_1`` as a new register leaves
+       a register named unlike the RTL's, and renaming the instance counts as one cell
+       removed and one added under ``base_layers``.
+     - serious
+     - Spares keep their names when used; equiv pairs renamed registers by function
+       (plan, section Later metal-only change). The later change's first run shows its
+       equiv and frozen checks on one rewired spare flop.
+     - first run of the later metal-only change (not run in release 1.2)
+   * - 30
+     - The plan said ``base_layers`` holds fillers, while release 1.1 found that the
+       frozen placement comparison counts no filler cell.
+     - minor
+     - The later change's first run must show its frozen comparison failing on a copy
+       with one filler moved, before it is relied on.
+     - first run of the later metal-only change (not run in release 1.2)
+   * - 31
+     - In the top, a window of 4 um in x and 3 um in y on a 31.4 by 25.2 um grid leaves
+       a register at a grid cell's corner 25.2 um from a group moved to the far corner
+       of its window.
+     - minor
+     - The top's window is 3 um either way in x and y (20.2 + 4.3 um), and the insertion
+       script stops with an error if any register lies over 25 um from a group.
+     - insertion log of both levels; targets spare_distance
+   * - 32
+     - A group placed inside a pick group's fence is a FIRM cell of no region inside an
+       exclusive region, and the fences cover 200 of the spine's 440 um.
+     - minor
+     - A group that falls inside a fence joins that fence's region.
+     - placement and check_placement of the top; sign-off placement
+   * - 33
+     - Scored by cell area alone, a group goes where a routability-driven placer spread
+       the cells of the wire-bound byte multiplexers, which is where the tracks are
+       busiest.
+     - minor
+     - The search counts the pins under the group and its halo first, as a measure of
+       the wiring there, and cell area second.
+     - insertion log; tile global route overflow and detailed route of release 1.2
+   * - 34
+     - One more term in the tile's search compare needs an RVT ``XNOR2x2`` of 38 to 50
+       ps at SS on paths with 8.3 ps of setup slack.
+     - minor
+     - The plan says that the search paths cannot take a change in metal; the tile's
+       ``AND4x1`` spare becomes a third ``AO22x1``.
+     - none needed; plan, section Spare cells
+   * - 35
+     - Spare flops with a tied clock could be unconstrained endpoints or unclocked pins,
+       and CI was thought to stop before the spares are placed.
+     - minor
+     - CI runs the tile's placement, which inserts the spares, with sign-off's early
+       checks and the spare rule on it; the probe runs constrained.
+     - CI (tile placement, early checks, targets); probe; sign-off constrained at both
+       levels
+   * - 36
+     - The spare rule compared only places, so a buffered tie net or a spare pin rewired
+       would pass, and removing a group fails on the count alone.
+     - minor
+     - The rule also checks that every input is tied by a tie of its own group with at
+       most 20 loads, every output is open and every spare is FIRM; a second bad input
+       moves one spare by a site and resizes another.
+     - targets-spares-bad (group removed at both levels, a spare moved and one resized
+       in the tile)
+   * - 37
+     - The extra groups followed the plan's guess, while release 1.1 put 12 of its 15
+       flops at the load path's forward disables from S1 to S4, where no extra group
+       was.
+     - minor
+     - Two more groups at the load path's forward-disable registers, 36 in the top.
+     - targets spare_groups; spare-cell map
+   * - 38
+     - With the list going on after an error limit, the next test can start in the
+       middle of an AXI handshake, with the model diverged and ``CONTROL`` bits left
+       set.
+     - minor
+     - Each test of a list starts from a new bench object with its own model and reset;
+       a failing ``axi`` is forced once to show that ``port_disable`` still gives its
+       own result.
+     - bench list with a planted AXI fault (runs/ record of release 1.2)
+   * - 39
+     - A used spare flop can lie 24 um from the nearest register, so its leaf wire can
+       pass the tree's 40 um limit, and an entry bit in the tile must join its entry's
+       gated branch.
+     - minor
+     - A spare flop joins a leaf only where the added wire stays within 40 um, and an
+       entry bit joins its entry's branch (plan, section Later metal-only change).
+     - first run of the later metal-only change (not run in release 1.2)
+   * - 40
+     - The plan's bases of 24,600 and 29,300 cells did not say which count they are, the
+       distances were rounded down, and the west and east halves of a block's registers
+       were not defined.
+     - minor
+     - The bases are the routed cell counts of release 1.0.1, the distances are 16.1 and
+       20.2 um, the halves are split by x, and every score is in database units.
+     - plan, section Spare cells

@@ -761,3 +761,172 @@ The new flops hang on eight existing clock leaves. At FF the released sinks of t
 leaves are clocked 0.2 to 1.7 ps later than before (``make eco-leaves``), less than
 the 3 to 6 ps that design review row 21 estimated for a weaker leaf driver, since
 every leaf is driven by a ``BUFx12``.
+
+Release 1.2: new base with spare cells
+--------------------------------------
+
+Release 1.2 is the next base of the block. It takes release 1.1's per-port
+forwarding disable into the RTL, adds spare cells to the base layers of both levels
+so that a later fix can be made in metal alone, and implements both levels again
+from synthesis at the same locked limits. Releases 1.0.1 and 1.1 stay buildable from
+their own commits.
+
+Per-port disable in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL and testbench changes of release 1.1 (sections RTL change and Testbench
+  change above) become ordinary changes of rtl/ and tb/, line for line. The RTL is
+  otherwise frozen; the change is made for release 1.1's function alone.
+* ``test=port_disable`` still runs in the same bench run as ``test=axi``, since
+  sign-off allows twelve runs. A test that reaches its error limit now ends only
+  itself, and the list goes on, so a failing ``axi`` can no longer leave
+  ``port_disable`` unrun. Each test prints its own result, and the run fails if any
+  test failed.
+* Coverage and mutants run at their limits on the new RTL. A mutant that survives
+  gets a better test.
+* Release 1.1's ECO scripts, its patches and the ``mouhoun_sq_eco`` level leave the
+  main line, since they work on release 1.0.1's database.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is a small cluster of unused cells that a later metal-only change can
+wire into the logic around it. The mix covers the changes that we expect: a register
+bit with its write enable and read-back, one more term in a compare or a merge, a
+polarity fix, and a buffer on a long net. It follows each level's own netlist, whose
+commonest cells are two-input ANDs, AOI21 and the AO and OA families in the tile,
+and AND3, OR3 and OA211 in the top's controls.
+
+==============  ====  ====  =============================================================
+Cell            Tile  Top   Use
+==============  ====  ====  =============================================================
+``SDFHx1`` (L)  2     2     a register bit or a pipeline stage, the design's own scan flop
+``AO22x1``      3     2     a two-way select, such as a read-back or a byte select
+``AND2x2``      2     2     a write enable or a qualifier
+``AOI21x1``     1     --    a compare or merge term
+``AO21x1``      1     1     a set term or an OR with a qualifier
+``OAI21x1``     1     --    inverted term
+``AND3x1``      --    1     a decode
+``OA211x2``     --    1     a control term
+``XNOR2x2``     1     1     one compare bit off the search paths
+``NAND2x1``     1     1     general
+``NOR2x1``      1     1     general
+``OR2x2``       1     1     general
+``OR3x1``       --    1     general
+``INVx1``       2     2     polarity, since ``SDFHx1`` has only ``QN``
+``BUFx2``       1     1     a short net or a hold delay
+``BUFx4f``      1     --    a long net in the tile
+``BUFx6f``      --    1     a long net in the spine
+``TIELOx1``     3     3     the low level for the inputs
+cells           21    21
+==============  ====  ====  =============================================================
+
+The flops are LVT like every flop of the design, and the gates RVT. A threshold swap
+changes implant layers, so a metal-only change must work with the spares as placed.
+The tile's search paths, from the load address registers to ``cand_data``, have
+8.3 ps of setup slack at SS, and an RVT ``XNOR2x2`` alone takes 38 to 50 ps there, so
+a change on those paths cannot be made in metal. Tile spares serve the control and
+read paths, and the tile's mix leans to selects and buffers.
+
+Groups and places
+^^^^^^^^^^^^^^^^^
+
+* The tile gets 12 groups, 252 cells, about 1.0% of the 24,575 cells of release
+  1.0.1's routed tile. Their nominal centres form a grid of 4 columns and 3 rows over
+  the core (26.5 by 17.6 um), so no point of the core is more than 16.1 um from a
+  nominal centre.
+* The top gets 36 groups, 756 cells, about 2.6% of the 29,292 cells of release
+  1.0.1's routed top outside the tiles. Its spine holds a grid of 14 columns and
+  2 rows (31.4 by 25.2 um), no point more than 20.2 um from a nominal centre, and
+  eight more groups where a change is likeliest: two each for the AXI block, the
+  store control, the load path's forward disables from S1 to S4 (where release 1.1
+  put 12 of its 15 flops) and the load merges' result registers. Each pair sits at
+  the centres of the west and east halves of that block's registers, split by x
+  from the placement.
+* A group is placed as a block of cells on two adjacent rows. The script searches a
+  window around the nominal centre, 4 um either way in x and 6 um in y in the tile
+  and 3 um either way in both in the top, for the position with the fewest pins of
+  globally placed cells under the group and a 2 um halo, as a measure of the wiring
+  there, then the least cell area, so that in the tile a group moves off the densest
+  rows of the byte multiplexers. Ties go to the position nearest the nominal centre,
+  then to the lower and more westerly one. Every figure is in database units, so the
+  choice is exact. The window keeps every register within 25 um of a group's centre
+  (at most 16.1 + 7.2 um in the tile and 20.2 + 4.3 um in the top), and the script
+  stops with an error if a register lies further away.
+* Sites under a tap cell, a placement blockage or a fixed cell are skipped. In the
+  top the window lies in the spine's rows, never in a channel between tiles or in the
+  port-buffer strips along the north and south die edges. A group that falls inside
+  a pick group's fence joins that fence's region, so the fence stays legal.
+* Groups are placed in the order of the grid, west to east and south to north, then
+  the six extra ones, and the cells of a group in the order of the table. Nothing
+  depends on the order of objects in memory.
+
+Ties, names and flow
+^^^^^^^^^^^^^^^^^^^^
+
+* Every input pin of a spare is tied low: each group has three ``TIELOx1`` cells, one
+  for the two flops' ``CLK``, ``D``, ``SI`` and ``SE`` (8 pins) and two sharing the
+  gates' inputs (at most 20 pins each). ``TIELOx1`` has no timing arc and no
+  capacitance limit, and the SDC sets no fanout limit. Outputs are left open. The spare flops' clocks
+  are tied low and they are not in any scan chain, so chain lengths stay as they are
+  (tile about 340, top at most 367 of 400).
+* Instances are named ``spare_GG_TYPE_N`` (``spare_07_ao22_1``) and their tie nets
+  ``spare_GG_low_N``, with ``GG`` the group's number.
+* Spares are inserted in the placement stage of each level, after global placement,
+  scan stitching and the first design repair, and before detailed placement. They
+  are placed on legal sites by the script and made FIRM, so the detailed placer,
+  mirroring, the clock tree's legalization and the repairs of later stages leave
+  them where they are; the gates and ties are also marked dont_touch, so no repair
+  resizes or buffers them. The flops are left without dont_touch, because the tree
+  builder stops on a dont_touch flop (ODB-0370); with a tied clock and open output
+  they lie on no timed path, so no repair reaches them.
+* The targets check compares every spare on the final database with the placement
+  database (master, location, orientation and FIRM status), so a later stage that
+  moves or resizes one fails it. CI runs the tile's placement, so the tile's
+  insertion and spare rule run on every landing.
+
+What sign-off sees
+^^^^^^^^^^^^^^^^^^
+
+* size counts the synthesized netlist, which has no spares, so the spares do not
+  count against the planned cells. The README and the run record give each level's
+  cell count with and without them.
+* equiv, rtl and structure read the final netlist with the spares in it. The spare
+  flops are registers that neither the synthesized netlist nor the RTL has; they
+  have a constant clock and drive nothing. Where structure needs them listed
+  (constant outputs), an ``[[allow]]`` entry names ``spare_*`` with its reason. If
+  equiv or rtl cannot prove a design with open spares, the item stays pending with
+  a reason starting 'tool:', a smaller check of our own stands in, and the spares
+  stay.
+* Timing sees the tie nets as constants. The spares add leakage to the power
+  workload and to the drop (about 1% of the tile's leakage), and no switching.
+* placement, routing, drc and lvs see them as ordinary cells.
+
+Spare rule
+^^^^^^^^^^
+
+The targets check gains a spare rule at each level: the number of groups (12 in the
+tile, 36 in the top) and the cells of each type in each group as in the table, every
+input tied low by a tie of its own group with at most 20 loads and every output
+open, the largest distance from a register (of the tile, or of the top's spine) to
+the centre of its nearest group at most 25 um, no spare in a channel or a port-buffer
+strip, and every spare where the placement put it. The check must fail on a copy of
+each level's database with one group removed, and on the tile's with one spare moved
+by a site and another resized. A script writes the spare-cell map of each level
+(group, cell types, location) from the final database into the integration notes.
+
+Later metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A change that uses the spares rewires only metal and vias. Its sign-off
+configuration starts ``[frozen]`` at release 1.2's final database and keeps
+``base_layers``, which holds every cell, spare and filler to its place. Spares keep
+their names when they are used: equiv pairs a renamed register by its function, and a
+renamed instance would count as one removed and one added. A spare flop that joins
+the logic takes its clock from a leaf of its own register tree (an entry's bit in the
+tile from that entry's gated branch), only where the added leaf wire stays within
+the tree's 40 um, and its ``SI`` and ``SE`` from the chain it joins, which may then
+grow by the flops that join it (33 more at most in the top's longest chain, limit
+400). Hold at FF is repaired with the spare buffers of nearby groups, since no cell
+can be added. That change's first run must show that its frozen comparison fails on
+a moved filler and passes on its own rewiring.

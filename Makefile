@@ -76,7 +76,7 @@ $(TILE)/4_pdn.odb: $(TILE)/hash/pdn | $(TILE)/logs
 
 # placement, chain stitching and design repair
 $(TILE)/hash/place: FORCE $(TILE)/4_pdn.odb
-	@$(STAGE_HASH) $@ $(TILE)/4_pdn.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL) \
+	@$(STAGE_HASH) $@ $(TILE)/4_pdn.odb $(TILE_FLOW)/place.tcl flow/common/spares.tcl $(TILE_FLOW)/sq_tile_func.sdc $(KIT_TCL) \
 	  $(MIRROR_TCL)
 
 $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
@@ -233,7 +233,7 @@ include scripts/handoff.mk
 SIGNOFF_LEVELS = sq_tile mouhoun_sq
 SIGNOFF_CHECKS = targets-sq_tile targets-mouhoun_sq \
                  check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
-                 check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad
+                 check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad targets-spares-bad
 
 .PHONY: signoff signoff-layout targets-sq_tile targets-mouhoun_sq
 signoff:
@@ -261,11 +261,34 @@ signoff-%:
 
 targets-sq_tile:
 	LEVEL=sq_tile STAGE=floorplan ODB=$(TILE)/4_pdn.odb $(TARGETS)
-	LEVEL=sq_tile ODB=$(TILE)/final.odb $(TARGETS)
+	LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb $(TARGETS)
 
 targets-mouhoun_sq:
 	LEVEL=mouhoun_sq STAGE=floorplan ODB=$(TOP)/4_pdn.odb $(TARGETS)
-	LEVEL=mouhoun_sq ODB=$(TOP)/final.odb $(TARGETS)
+	LEVEL=mouhoun_sq ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb $(TARGETS)
+
+# The spare rule must fail on each level's final database with group 5 removed,
+# and on the tile's with a spare moved and another resized.
+.PHONY: targets-spares-bad
+targets-spares-bad:
+	@mkdir -p $(CHECKS)
+	! LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
+	  $(TARGETS) > $(CHECKS)/targets_spares_bad_sq_tile.log 2>&1
+	grep -q "^FAIL spare_groups .*11 groups of 12" $(CHECKS)/targets_spares_bad_sq_tile.log
+	! LEVEL=mouhoun_sq ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
+	  $(TARGETS) > $(CHECKS)/targets_spares_bad_mouhoun_sq.log 2>&1
+	grep -q "^FAIL spare_groups .*35 groups of 36" $(CHECKS)/targets_spares_bad_mouhoun_sq.log
+	! LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_moved.tcl \
+	  $(TARGETS) > $(CHECKS)/targets_spares_moved.log 2>&1
+	grep -q "^FAIL spare_placement .* 2 moved, resized or removed" $(CHECKS)/targets_spares_moved.log
+	@echo "targets-spares-bad: the rule failed on both levels with a group removed, and on a moved and a resized spare"
+
+# SPARE-CELL MAP
+# For the integration notes, from both final databases.
+.PHONY: spare-map
+spare-map: $(TILE)/final.odb $(TOP)/final.odb
+	SPARE_MAP_TILE=$(TILE)/final.odb SPARE_MAP_TOP=$(TOP)/final.odb SPARE_MAP_OUT=doc/spare_map.rst \
+	  $(OPENROAD) scripts/spare_map.tcl
 
 # ORDERING MODELS
 # Run outside CI: rumur's verifiers take a few minutes each.
@@ -295,9 +318,10 @@ ci-tile: tile-place
 	$(SIGNOFF) signoff/sq_tile.toml --early $(TILE)/5_place.odb -j $(THREADS) --out $(CI)/sq_tile.early 2>&1 | tee $(CI)/sq_tile.early.log
 	@grep -q "^SIGNOFF PARTIAL" $(CI)/sq_tile.early.log
 	LEVEL=sq_tile STAGE=floorplan ODB=$(TILE)/4_pdn.odb $(TARGETS) 2>&1 | tee $(CI)/sq_tile.targets_floorplan.log
-	LEVEL=sq_tile ODB=$(TILE)/5_place.odb $(TARGETS) 2>&1 | tee $(CI)/sq_tile.targets.log
+	LEVEL=sq_tile ODB=$(TILE)/5_place.odb SPARES_PLACED=$(TILE)/5_place.odb $(TARGETS) 2>&1 | tee $(CI)/sq_tile.targets.log
 	@# the check must fail on a tile pin moved to the north edge
-	! LEVEL=sq_tile ODB=$(TILE)/5_place.odb TAMPER=tests/cases/targets_pin_north.tcl $(TARGETS) > $(CI)/sq_tile.targets_bad.log 2>&1
+	! LEVEL=sq_tile ODB=$(TILE)/5_place.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_pin_north.tcl \
+	  $(TARGETS) > $(CI)/sq_tile.targets_bad.log 2>&1
 	@grep -q "^FAIL pin_side" $(CI)/sq_tile.targets_bad.log
 
 ci-top: top-synth

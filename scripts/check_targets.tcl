@@ -293,9 +293,10 @@ result routing_layers [expr {$above == 0}] "$above signal nets above $top_layer"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI and QN of its flops to scan_out[i].
+# Spare flops are tied and on no chain; the spare rule below checks them.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -388,6 +389,157 @@ set stitched [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan" ?
 if {$stitched} {
   result scan_chains [expr {[llength $scan_flops] > 0 && $traced == [llength $scan_flops] && $longest <= 400 && [llength $broken] == 0}] \
     "$chains chains, $traced of [llength $scan_flops] scan flops traced, longest $longest (at most 400) [lrange $broken 0 2]"
+}
+
+# SPARE CELLS
+# Groups and their cells by type as the flow's table gives them, every input tied
+# low within its group and every output open, the largest distance from a
+# register to the nearest group's centre, no spare outside the core or the spine,
+# and every spare where the placement database SPARES_PLACED put it.
+if {$stitched} {
+  source flow/common/spares.tcl
+  set expected [dict create sdfh $spare_flops tielo $spare_ties]
+  foreach {cell count} $spare_gates($level) {
+    regexp {^(.*?)x[0-9]+f?$} $cell -> type
+    dict incr expected [string tolower $type] $count
+  }
+  set expected_groups [dict get {sq_tile 12 mouhoun_sq 36} $level]
+
+  set groups [dict create]
+  set misnamed {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group type]} {
+      lappend misnamed [$inst getName]
+      continue
+    }
+    dict lappend groups $group $inst
+  }
+
+  set wrong_cells {}
+  set untied {}
+  set centres {}
+  set outside {}
+  set region [$block getCoreArea]
+  set region [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
+  if {$level eq "mouhoun_sq"} {
+    lassign $region rx0 ry0 rx1 ry1
+    foreach inst $tiles {
+      set box [$inst getBBox]
+      if {[$box yMin] < ($ry0 + $ry1) / 2} {
+        set ry0 [expr {max($ry0, [$box yMax])}]
+      } else {
+        set ry1 [expr {min($ry1, [$box yMin])}]
+      }
+    }
+    set region [list $rx0 $ry0 $rx1 $ry1]
+  }
+  lassign $region rx0 ry0 rx1 ry1
+  dict for {group insts} $groups {
+    set counts [dict create]
+    set x0 ""
+    foreach inst $insts {
+      regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
+      dict incr counts $type
+      set box [$inst getBBox]
+      if {[$box xMin] < $rx0 || [$box xMax] > $rx1 || [$box yMin] < $ry0 || [$box yMax] > $ry1} {
+        lappend outside [$inst getName]
+      }
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set tie ""
+          if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+              if {[$driver isOutputSignal] && [string match "spare_${group}_tielo_*" [[$driver getInst] getName]]} {
+                set tie $driver
+              }
+            }
+          }
+          if {$tie eq "" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 21} {
+            lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIELO* [[$inst getMaster] getName]]} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            lappend untied "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+          }
+        }
+      }
+    }
+    if {$counts ne $expected} {
+      set ordered [dict create]
+      foreach type [dict keys $expected] {
+        if {[dict exists $counts $type] && [dict get $counts $type] == [dict get $expected $type]} continue
+        dict set ordered $type [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+      }
+      lappend wrong_cells "group $group: $ordered"
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  set spare_count [tcl::mathop::+ 0 {*}[lmap {group insts} $groups {llength $insts}]]
+  result spare_groups [expr {[dict size $groups] == $expected_groups && [llength $wrong_cells] == 0 && [llength $misnamed] == 0}] \
+    "[dict size $groups] groups of $expected_groups, $spare_count cells, [dict size $expected] types [llength $wrong_cells] groups with other cells [lrange $wrong_cells 0 1] [lrange $misnamed 0 1]"
+  result spare_ties [expr {$spare_count > 0 && [llength $untied] == 0}] \
+    "[llength $untied] spare pins not tied low in their group by a tie of at most 20 loads, or outputs driving a load [lrange $untied 0 2]"
+  result spare_region [expr {$spare_count > 0 && [llength $outside] == 0}] \
+    "[llength $outside] spares outside the [expr {$level eq "sq_tile" ? "core" : "spine"}] [lrange $outside 0 2]"
+
+  # registers of the tile, or of the top's spine
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $ry0 || $y > $ry1} continue
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  result spare_distance [expr {[llength $centres] > 0 && $farthest <= 25.0}] \
+    [format "farthest register %.1f um from a group's centre (at most 25) %s" $farthest $farthest_name]
+
+  # against the placement database
+  if {![info exists ::env(SPARES_PLACED)]} {
+    result spare_placement 0 "no placement database given in SPARES_PLACED"
+  } else {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $::env(SPARES_PLACED)
+    set placed_block [[$placed_db getChip] getBlock]
+    set moved {}
+    set placed_count 0
+    foreach inst [$placed_block getInsts] {
+      if {![string match spare_* [$inst getName]]} continue
+      incr placed_count
+      set now [$block findInst [$inst getName]]
+      if {$now eq "NULL"} {
+        lappend moved "[$inst getName] removed"
+      } elseif {[[$now getMaster] getName] ne [[$inst getMaster] getName] || [$now getLocation] ne [$inst getLocation] \
+                  || [$now getOrient] ne [$inst getOrient] || [$now getPlacementStatus] ne "FIRM"} {
+        lappend moved [$inst getName]
+      }
+    }
+    result spare_placement [expr {$placed_count > 0 && $placed_count == $spare_count && [llength $moved] == 0}] \
+      "$placed_count spares at placement, $spare_count now, [llength $moved] moved, resized or removed [lrange $moved 0 2]"
+  }
 }
 
 puts "$checks target checks, $failures failed"

@@ -369,13 +369,16 @@ def main():
             raise NetlistError(f"{module.name} has no instance of {tile_module.name}")
         chains, errors = trace_all(module, directions, tile_module, tile_chains)
 
-        # every scan flop and tile chain must sit on a chain, once the chains trace
+        # every scan flop and tile chain must sit on a chain, once the chains trace; spare flops
+        # are tied and on none, which the spare rule of the targets check holds
         stitched = {name for _, _, members in chains.values() for name in members}
-        loose = [name for cell, name, _ in module.instances if SCAN_FLOP.match(cell) and name not in stitched]
+        loose = [name for cell, name, _ in module.instances
+                 if SCAN_FLOP.match(cell) and name not in stitched and not name.startswith("spare_")]
+        spares = [name for cell, name, _ in module.instances if SCAN_FLOP.match(cell) and name.startswith("spare_")]
         if tile_module:
             tile_stitched = {name for _, _, members in tile_chains.values() for name in members}
             loose += [f"{tile_module.name}/{name}" for cell, name, _ in tile_module.instances
-                      if SCAN_FLOP.match(cell) and name not in tile_stitched]
+                      if SCAN_FLOP.match(cell) and name not in tile_stitched and not name.startswith("spare_")]
             loose += [f"{name}/chain{index}" for cell, name, _ in module.instances if cell == tile_module.name
                       for index in tile_chains if f"{name}/chain{index}" not in stitched]
 
@@ -436,6 +439,7 @@ def main():
                 failed += 1
             else:
                 passed += 1
+        print(f"{len(spares)} spare flops left off the chains")
         if loose and not errors:
             print(f"{len(loose)} scan flops or tile chains on no chain, first {loose[0]}")
             failed += 1

@@ -1,5 +1,6 @@
 source flow/common/asap7.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 set tile_views build/sq_tile/views
 if {[info exists ::env(TILE_VIEWS)]} {
@@ -68,6 +69,25 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# SPARE CELLS
+# The spine between the tile rows takes a grid of 14 by 2 groups, and the AXI
+# block, the store control, the load path's forward disables and the load
+# merges' result registers two more each.
+set core [[ord::get_db_block] getCoreArea]
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [expr {([$core yMin] + [$core yMax]) / 2}]} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+insert_spare_groups mouhoun_sq 14 2 3.0 3.0 [list [$core xMin] $spine_bottom [$core xMax] $spine_top] \
+  {u_axi/* u_store_control/* u_load_path/s?_*disable* u_load_path/result_*}
 
 # DETAILED PLACEMENT
 # Mirroring follows in a session of its own (flow/common/mirror.tcl).

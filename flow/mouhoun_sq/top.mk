@@ -60,7 +60,7 @@ $(TOP)/4_pdn.odb: $(TOP)/hash/pdn
 
 # placement, chain stitching and design repair
 $(TOP)/hash/place: FORCE $(TOP)/4_pdn.odb
-	@$(STAGE_HASH) $@ $(TOP)/4_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC) $(KIT_TCL) $(TOP_TILE_LIB) $(MIRROR_TCL)
+	@$(STAGE_HASH) $@ $(TOP)/4_pdn.odb $(TOP_FLOW)/place.tcl flow/common/spares.tcl $(TOP_SDC) $(KIT_TCL) $(TOP_TILE_LIB) $(MIRROR_TCL)
 
 $(TOP)/5_place.odb: $(TOP)/hash/place
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log

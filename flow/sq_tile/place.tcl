@@ -1,5 +1,6 @@
 source flow/common/asap7.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_db build/sq_tile/4_pdn.odb
 read_kit_liberty SS
@@ -23,6 +24,12 @@ stitch_scan_chains 8 scan_in scan_out 400
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# SPARE CELLS
+# A grid of 4 by 3 groups over the core, each moved within its window off the
+# densest rows. They are FIRM from here on.
+set core [[ord::get_db_block] getCoreArea]
+insert_spare_groups sq_tile 4 3 4.0 6.0 [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {}
 
 # DETAILED PLACEMENT
 # Mirroring follows in a session of its own (flow/common/mirror.tcl), so the

@@ -475,13 +475,16 @@ if {$stitched} {
         }
       }
     }
-    if {$counts ne $expected} {
-      set ordered [dict create]
-      foreach type [dict keys $expected] {
-        if {[dict exists $counts $type] && [dict get $counts $type] == [dict get $expected $type]} continue
-        dict set ordered $type [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+    set differ [dict create]
+    foreach type [lsort -unique [concat [dict keys $expected] [dict keys $counts]]] {
+      set want [expr {[dict exists $expected $type] ? [dict get $expected $type] : 0}]
+      set have [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+      if {$have != $want} {
+        dict set differ $type "$have of $want"
       }
-      lappend wrong_cells "group $group: $ordered"
+    }
+    if {[dict size $differ]} {
+      lappend wrong_cells "group $group: $differ"
     }
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }

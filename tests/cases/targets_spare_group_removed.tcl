@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
   if {[string match spare_05_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }

@@ -6,5 +6,8 @@ if {$flop eq "NULL" || $inverter eq "NULL"} {
   error "spare group 2 has no flop or inverter to change"
 }
 lassign [$flop getLocation] x y
+$flop setPlacementStatus PLACED
 $flop setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+$flop setPlacementStatus FIRM
+$inverter setDoNotTouch 0
 $inverter swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_R]

@@ -92,6 +92,7 @@ module mouhoun_sq_tb;
   sq_bench     bench;
   string       test_name = "workload";
   string       tests [$];
+  string       failed = "";        // tests that failed so far
   int unsigned seed = 1;
   int          max_errors = 5;
   longint      watchdog_cycles = 30000;
@@ -162,8 +163,9 @@ module mouhoun_sq_tb;
     int     start;
     int     error_total;
     longint cycle_total;
-    string  failed;
     int     failed_count;
+    int     stopped_count;
+    string  stop_text;
 
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
@@ -185,30 +187,40 @@ module mouhoun_sq_tb;
     // tests in turn
     error_total = 0;
     cycle_total = 0;
-    failed = "";
     failed_count = 0;
+    stopped_count = 0;
+    stop_text = "";
     foreach (tests[i]) begin
       $display("bench: test %s seed %0d clk period %0.3f ns", tests[i], seed, period_ns);
       bench = new(tests[i], seed, max_errors, $test$plusargs("trace"), period_ns / 2.0);
-      bench.run();
 
-      // Hand over before a cycle with axi_clk_en low, since a new bench starts with it low.
-      // The divided clock then keeps its phase from one test to the next.
+      // A test that reaches its error or cycle limit is ended here, wherever its sequence stands.
+      fork
+        bench.run();
+        wait (bench.stopped);
+      join_any
+      disable fork;
+
       if (i < tests.size() - 1)
-        while (bench.en_next)
-          bench.tick();
+        bench.hand_over();
 
       cycle_total += bench.cycle;
       error_total += bench.errors;
-      if (bench.errors > 0) begin
+      if (bench.errors > 0 || bench.stopped) begin
         if (failed_count == 0)
           failed = tests[i];
         else
           failed = {failed, ", ", tests[i]};
         failed_count++;
       end
+      if (bench.stopped) begin
+        stopped_count++;
+        stop_text = bench.stop_text;
+      end
       if (tests.size() > 1) begin
-        if (bench.errors > 0)
+        if (bench.stopped)
+          $display("bench: test %s stopped after %0d cycles: %s", tests[i], bench.cycle, bench.stop_text);
+        else if (bench.errors > 0)
           $display("bench: test %s failed with %0d errors in %0d cycles", tests[i], bench.errors, bench.cycle);
         else
           $display("bench: test %s passed in %0d cycles", tests[i], bench.cycle);
@@ -216,9 +228,13 @@ module mouhoun_sq_tb;
     end
 
     // verdict
-    $display("FIGURE cycles %0d", cycle_total);
-    if (error_total == 0)
+    // A stopped test has no cycle count to give, as a single run that stops prints none.
+    if (stopped_count == 0)
+      $display("FIGURE cycles %0d", cycle_total);
+    if (failed_count == 0)
       $display("BENCH PASS");
+    else if (failed_count == 1 && stopped_count == 1)
+      $display("BENCH FAIL %s", stop_text);
     else if (failed_count == 1)
       $display("BENCH FAIL %0d errors in test %s", error_total, failed);
     else
@@ -236,10 +252,15 @@ module mouhoun_sq_tb;
   end
 
   // WATCHDOG
+  // Each test of a list adds its share, so that a test stopped at its cycle limit leaves the next
+  // one its time.
   initial begin
     #(0.002);
-    #(period_ns * real'(watchdog_cycles));
-    $display("BENCH FAIL watchdog at %0t in test %s", $time, bench.test_name);
+    #(period_ns * real'(watchdog_cycles) * real'(tests.size()));
+    if (failed == "")
+      $display("BENCH FAIL watchdog at %0t in test %s", $time, bench.test_name);
+    else
+      $display("BENCH FAIL watchdog at %0t in test %s, after failures in %s", $time, bench.test_name, failed);
     $finish;
   end
 

@@ -92,6 +92,8 @@ package sq_bench_pkg;
     int          errors = 0;
     longint      cycle = 0;
     longint      cycle_limit = 20000;
+    bit          stopped = 0;         // the test ended at a limit
+    string       stop_text = "";      // verdict of that end
 
     bit          en_next = 0;
 
@@ -147,12 +149,21 @@ package sq_bench_pkg;
 
     // ERROR REPORTING
     function void fail(string text);
+      if (stopped)
+        return;
       errors++;
       $display("BENCH ERROR cycle %0d (%0t): %s", cycle, $time, text);
-      if (errors >= max_errors) begin
-        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
-        $finish;
-      end
+      if (errors >= max_errors)
+        stop($sformatf("%0d errors in test %s", errors, test_name));
+    endfunction
+
+    // A test that reaches a limit ends there, and the list of tests goes on with the next one.
+    // The hand-over still steps this bench, so its checks stay silent from here on.
+    function void stop(string text);
+      if (stopped)
+        return;
+      stopped = 1;
+      stop_text = text;
     endfunction
 
     // ADDRESS POOL
@@ -829,10 +840,8 @@ package sq_bench_pkg;
 
       cycle++;
       en_next = !en_next;
-      if (cycle > cycle_limit) begin
-        $display("BENCH FAIL cycle limit %0d reached in test %s", cycle_limit, test_name);
-        $finish;
-      end
+      if (cycle > cycle_limit)
+        stop($sformatf("cycle limit %0d reached in test %s", cycle_limit, test_name));
       if (ctl.background)
         ctl.drive = generate_traffic();
       else
@@ -850,10 +859,23 @@ package sq_bench_pkg;
       target = cycle + 1;
       #(half_period_ns);
       #(half_period_ns);
-      if (cycle != target) begin
-        $display("BENCH FAIL test sequence out of step with the cycle process (cycle %0d, expected %0d)", cycle, target);
-        $finish;
+      if (cycle != target)
+        stop($sformatf("test sequence out of step with the cycle process (cycle %0d, expected %0d)", cycle, target));
+    endtask
+
+    // The next bench starts in a cycle with axi_clk_en low, so this one ends before such a cycle and
+    // the divided clock keeps its phase. A stopped test may have ended at the sample point, so the
+    // hand-over first waits for the next step and takes the tests' offset from it. It waits on the
+    // cycle count, because Verilator 5.046 lets @(stepped) pass on a trigger from an earlier time.
+    task hand_over();
+      longint last;
+      if (stopped) begin
+        last = cycle;
+        wait (cycle != last);
+        #(half_period_ns / 4.0);
       end
+      while (en_next)
+        tick();
     endtask
 
     // COMMON SEQUENCES

@@ -545,7 +545,8 @@ runs/runs.rst) called for no change to the RTL:
   utilization, which the 128-store requirement fixes.
 
 A later RTL change needs its reason from a report, a review finding or a failing
-test, named in its commit message.
+test, named in its commit message. The one change since is release 1.1's per-port
+forwarding disable, taken into the RTL for release 1.2 (124291b).
 
 Results of release 1.0
 ----------------------
@@ -898,6 +899,10 @@ What sign-off sees
   equiv or rtl cannot prove a design with open spares, the item stays pending with
   a reason starting 'tool:', a smaller check of our own stands in, and the spares
   stay.
+* Before the build, a probe added one group of seven spares (two flops, three gates,
+  two ties) to a copy of release 1.0.1's routed tile, routed their tie nets and ran
+  sign-off's structure, equiv, rtl and constrained checks on it. All four passed
+  (6, 5, 5 and 19 items), so no ``[[allow]]`` entry is needed.
 * Timing sees the tie nets as constants. The spares add leakage to the power
   workload and to the drop (about 1% of the tile's leakage), and no switching.
 * placement, routing, drc and lvs see them as ordinary cells.

@@ -5,6 +5,7 @@
 
 set level $::env(LEVEL)
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+source scripts/rst.tcl
 read_db $::env(ODB)
 if {[info exists ::env(TAMPER)]} {
   source $::env(TAMPER)
@@ -424,9 +425,10 @@ if {$stitched} {
   set region [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
   if {$level eq "mouhoun_sq"} {
     lassign $region rx0 ry0 rx1 ry1
+    set middle [expr {($ry0 + $ry1) / 2}]
     foreach inst $tiles {
       set box [$inst getBBox]
-      if {[$box yMin] < ($ry0 + $ry1) / 2} {
+      if {[$box yMin] < $middle} {
         set ry0 [expr {max($ry0, [$box yMax])}]
       } else {
         set ry1 [expr {min($ry1, [$box yMin])}]
@@ -437,21 +439,12 @@ if {$stitched} {
   lassign $region rx0 ry0 rx1 ry1
   dict for {group insts} $groups {
     set counts [dict create]
-    set x0 ""
     foreach inst $insts {
       regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
       dict incr counts $type
       set box [$inst getBBox]
       if {[$box xMin] < $rx0 || [$box xMax] > $rx1 || [$box yMin] < $ry0 || [$box yMax] > $ry1} {
         lappend outside [$inst getName]
-      }
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
       }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -486,6 +479,7 @@ if {$stitched} {
     if {[dict size $differ]} {
       lappend wrong_cells "group $group: $differ"
     }
+    lassign [instances_box $insts] x0 y0 x1 y1
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
   set spare_count [tcl::mathop::+ 0 {*}[lmap {group insts} $groups {llength $insts}]]

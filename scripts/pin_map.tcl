@@ -1,3 +1,5 @@
+source scripts/rst.tcl
+
 proc fail {message} {
   puts stderr "pin_map: $message"
   exit 1
@@ -123,29 +125,10 @@ set rows [lsort -integer -index 0 $rows]
 
 # TABLE
 set header {Port Dir Edge Layers "From (um)" "To (um)" Pins}
-set cells [list $header]
-foreach row $rows {
+set table [rst_table $header [lmap row $rows {
   lset row 2 "``[lindex $row 2]``"
-  lappend cells [lrange $row 2 end]
-}
-set widths {}
-for {set column 0} {$column < [llength $header]} {incr column} {
-  set width 0
-  foreach line $cells {
-    set width [expr {max($width, [string length [lindex $line $column]])}]
-  }
-  lappend widths $width
-}
-set rule [join [lmap width $widths {string repeat = $width}] "  "]
-set table [list $rule]
-foreach line $cells {
-  set padded [join [lmap cell $line width $widths {format %-*s $width $cell}] "  "]
-  lappend table [string trimright $padded]
-  if {$line eq $header} {
-    lappend table $rule
-  }
-}
-lappend table $rule
+  lrange $row 2 end
+}]]
 
 # DOCUMENT
 # Written to a scratch name first, so a failed run leaves the old map whole.

@@ -2,26 +2,7 @@
 # Usage: openroad -exit scripts/spare_map.tcl with env SPARE_MAP_TILE, SPARE_MAP_TOP
 # (the databases) and SPARE_MAP_OUT (the document).
 
-proc rst_table {header rows} {
-  set cells [concat [list $header] $rows]
-  set widths {}
-  for {set column 0} {$column < [llength $header]} {incr column} {
-    set width 0
-    foreach line $cells {
-      set width [expr {max($width, [string length [lindex $line $column]])}]
-    }
-    lappend widths $width
-  }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-  set table [list $rule]
-  foreach line $cells {
-    lappend table [string trimright [join [lmap cell $line width $widths {format %-*s $width $cell}] "  "]]
-    if {$line eq $header} {
-      lappend table $rule
-    }
-  }
-  lappend table $rule
-}
+source scripts/rst.tcl
 
 # GROUPS OF ONE LEVEL
 # A row a group: its centre, its two rows' span, and its cells by type.
@@ -41,25 +22,16 @@ proc level_map {path} {
   }
   set rows {}
   set cells 0
-  foreach group [lsort -integer [dict keys $groups]] {
+  foreach group [lsort -dictionary [dict keys $groups]] {
     set types [dict create]
-    set x0 ""
     foreach inst [dict get $groups $group] {
-      regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
-      dict incr types [string toupper $type 0 0]
-      set box [$inst getBBox]
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
+      regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} cell
+      dict incr types $cell
       incr cells
     }
-    set mix [join [lmap {type count} $types {expr {"$count $type"}}] ", "]
-    lappend rows [list [format %02d $group] \
+    lassign [instances_box [dict get $groups $group]] x0 y0 x1 y1
+    set mix [join [lmap {cell count} $types {expr {"$count $cell"}}] ", "]
+    lappend rows [list $group \
       [format %.2f [expr {($x0 + $x1) / 2.0 / $dbu}]] [format %.2f [expr {($y0 + $y1) / 2.0 / $dbu}]] \
       [format "%.2f x %.2f" [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]] $mix]
   }
@@ -76,7 +48,8 @@ set document [list \
   "Each level holds groups of spare cells for changes in metal alone. Every input of a" \
   "spare is tied low by a tie cell of its own group, every output is open, and no spare" \
   "flop is on a scan chain. Centres are in um from the lower left corner of the level's" \
-  "die; in the top, a tile's own groups are not listed again." \
+  "die, and cells are given by kit cell without the threshold flavour; in the top, a" \
+  "tile's own groups are not listed again." \
 ]
 foreach path [list $::env(SPARE_MAP_TILE) $::env(SPARE_MAP_TOP)] {
   lassign [level_map $path] design groups cells rows

@@ -447,7 +447,12 @@ if {$stitched} {
         lappend outside [$inst getName]
       }
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          if {[$iterm getNet] eq "NULL"} {
+            lappend untied "[$inst getName]/[[$iterm getMTerm] getName] open"
+          }
+          continue
+        }
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
           set tie ""
@@ -486,7 +491,7 @@ if {$stitched} {
   result spare_groups [expr {[dict size $groups] == $expected_groups && [llength $wrong_cells] == 0 && [llength $misnamed] == 0}] \
     "[dict size $groups] groups of $expected_groups, $spare_count cells, [dict size $expected] types [llength $wrong_cells] groups with other cells [lrange $wrong_cells 0 1] [lrange $misnamed 0 1]"
   result spare_ties [expr {$spare_count > 0 && [llength $untied] == 0}] \
-    "[llength $untied] spare pins not tied low in their group by a tie of at most 20 loads, or outputs driving a load [lrange $untied 0 2]"
+    "[llength $untied] spare pins not tied low in their group by a tie of at most 20 loads, outputs driving a load, or supply pins open [lrange $untied 0 2]"
   result spare_region [expr {$spare_count > 0 && [llength $outside] == 0}] \
     "[llength $outside] spares outside the [expr {$level eq "sq_tile" ? "core" : "spine"}] [lrange $outside 0 2]"
 

@@ -7,6 +7,32 @@ set corners [stage_corners]
 read_corners $corners
 set_kit_rules
 
+# SPARE SUPPLIES
+# global_connect skips a dont_touch cell (ODB-0383), and the spare gates and ties
+# are dont_touch from placement on, so their supply pins are joined here.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spares $inst
+  }
+}
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are not on a supply net"
+}
+
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb

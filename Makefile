@@ -88,7 +88,9 @@ $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 # the level's build folder, $(2) the command that runs a stage, $(3) the files
 # that every stage reads, $(4) the repair sessions, each a set of corners
 # joined by +, and $(5) a script that adjusts the tree, if any. A later
-# session of a stage reads that stage's own output.
+# session of a stage reads that stage's own output. $(6), if given, names
+# further modes whose constraints the ECO stage repairs, in the same sessions
+# after the flow's own.
 SESSIONS = input=$(4); for corners in $(1); do \
              CORNERS="$${corners//+/ }" STAGE_INPUT=$$input $(2) $(3) 2>&1 | tee -a $(6) || exit 1; \
              input=$(5); \
@@ -123,15 +125,18 @@ $(1)/7_route.odb: $(1)/hash/route | $(1)/logs
 
 # Each ECO session reads the parasitics of its own input.
 $(1)/hash/eco: FORCE $(1)/7_route.odb
-	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/legalize.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)"
+	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/legalize.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)" \
+	  $(if $(6),"ECO_MODES=$(6)")
 
 $(1)/8_eco.odb: $(1)/hash/eco | $(1)/logs
 	rm -f $(1)/logs/8_eco.log
-	input=$(1)/7_route.odb; for corners in $(4); do \
-	  ODB=$$$$input SPEF=$(1)/8_eco_input.spef $(2) flow/common/extract.tcl 2>&1 | tee -a $(1)/logs/8_eco.log || exit 1; \
-	  CORNERS="$$$${corners//+/ }" STAGE_INPUT=$$$$input SPEF=$(1)/8_eco_input.spef $(2) flow/common/eco.tcl 2>&1 \
-	    | tee -a $(1)/logs/8_eco.log || exit 1; \
-	  input=$(1)/8_eco.odb; \
+	input=$(1)/7_route.odb; for mode in flow $(6); do \
+	  for corners in $(4); do \
+	    ODB=$$$$input SPEF=$(1)/8_eco_input.spef $(2) flow/common/extract.tcl 2>&1 | tee -a $(1)/logs/8_eco.log || exit 1; \
+	    env $$$$(test $$$$mode = flow || echo FLOW_MODE=$$$$mode) CORNERS="$$$${corners//+/ }" STAGE_INPUT=$$$$input \
+	      SPEF=$(1)/8_eco_input.spef $(2) flow/common/eco.tcl 2>&1 | tee -a $(1)/logs/8_eco.log || exit 1; \
+	    input=$(1)/8_eco.odb; \
+	  done; \
 	done
 
 $(1)/hash/final: FORCE $(1)/8_eco.odb

@@ -13,7 +13,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
-read_flow_sdc $corners
+# A later session of the top times shift, whose clock is scan_clk, so the
+# reference report, which names clk, is left out there.
+if {[info exists ::env(FLOW_MODE)]} {
+  set ::SIGNOFF_MODE $::env(FLOW_MODE)
+  set ::flow_scan_en_free 1
+  set ::clock_tree_built 1
+  read_sdc $::flow_sdc
+  puts "mode $::SIGNOFF_MODE"
+} else {
+  read_flow_sdc $corners
+}
 puts "routed, before the ECO"
 report_corner_slack $corners
 

@@ -266,24 +266,24 @@ signoff-%:
 
 targets-sq_tile:
 	LEVEL=sq_tile STAGE=floorplan ODB=$(TILE)/4_pdn.odb $(TARGETS)
-	LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb $(TARGETS)
+	LEVEL=sq_tile STAGE=final ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb $(TARGETS)
 
 targets-mouhoun_sq:
 	LEVEL=mouhoun_sq STAGE=floorplan ODB=$(TOP)/4_pdn.odb $(TARGETS)
-	LEVEL=mouhoun_sq ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb $(TARGETS)
+	LEVEL=mouhoun_sq STAGE=final ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb $(TARGETS)
 
 # The spare rule must fail on each level's final database with group 5 removed,
 # and on the tile's with a spare moved and another resized.
 .PHONY: targets-spares-bad
 targets-spares-bad:
 	@mkdir -p $(CHECKS)
-	! LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
+	! LEVEL=sq_tile STAGE=final ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
 	  $(TARGETS) > $(CHECKS)/targets_spares_bad_sq_tile.log 2>&1
 	grep -q "^FAIL spare_groups .*11 groups of 12" $(CHECKS)/targets_spares_bad_sq_tile.log
-	! LEVEL=mouhoun_sq ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
+	! LEVEL=mouhoun_sq STAGE=final ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
 	  $(TARGETS) > $(CHECKS)/targets_spares_bad_mouhoun_sq.log 2>&1
 	grep -q "^FAIL spare_groups .*35 groups of 36" $(CHECKS)/targets_spares_bad_mouhoun_sq.log
-	! LEVEL=sq_tile ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_moved.tcl \
+	! LEVEL=sq_tile STAGE=final ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_moved.tcl \
 	  $(TARGETS) > $(CHECKS)/targets_spares_moved.log 2>&1
 	grep -q "^FAIL spare_placement .* 2 moved, resized or removed" $(CHECKS)/targets_spares_moved.log
 	@echo "targets-spares-bad: the rule failed on both levels with a group removed, and on a moved and a resized spare"

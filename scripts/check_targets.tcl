@@ -13,6 +13,7 @@ if {[info exists ::env(TAMPER)]} {
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placement"}]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
   global dbu
@@ -73,7 +74,6 @@ set die_height [um [$die dy]]
 # the spine and tiles of the top are judged on their own below
 if {$level eq "sq_tile"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placement"}]
   if {$stage eq "floorplan"} {
     result utilization [expr {$utilization <= 52.5}] [format "%.1f%% of the core at floorplan (limit 52%%)" $utilization]
   } else {
@@ -448,7 +448,8 @@ if {$stitched} {
       }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
-          if {[$iterm getNet] eq "NULL"} {
+          # The finish stage joins the supply pins of the dont_touch spares.
+          if {$stage eq "final" && [$iterm getNet] eq "NULL"} {
             lappend untied "[$inst getName]/[[$iterm getMTerm] getName] open"
           }
           continue

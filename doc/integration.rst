@@ -69,15 +69,15 @@ insertion delay for the budgets to hold against its own registers:
 ======  ============  ==========  ==========
 Corner  Mean (ps)     Earliest    Latest
 ======  ============  ==========  ==========
-SS      574.9         527.4       660.1
-TT      426.8         392.7       491.5
-FF      343.3         316.5       397.1
+SS      572.6         519.2       681.6
+TT      425.0         385.9       501.9
+FF      341.7         310.7       399.8
 ======  ============  ==========  ==========
 
-The figures are the routed top's in release-9 (release 1.0.1), from ``clk`` to the
-clock pins of its 3,540 own registers, with the flow's extraction, one corner a
-session (``make insertion-delay``). Release 1.0's top (release-8) read 577.2, 428.3
-and 344.4 ps.
+The figures are the routed top's in release-11 (release 1.2), from ``clk`` to the
+clock pins of its 3,552 own clocked registers, with the flow's extraction, one
+corner a session (``make insertion-delay``). Release 1.0.1's top (release-9) read
+574.9, 426.8 and 343.3 ps.
 
 Resets
 ------
@@ -106,14 +106,13 @@ Chains         Flops                        Length        At scan_out
 =============  ===========================  ============  ===========
 8s to 8s+7     tile of segment s (s = 0-7)  336, the      as shifted
                                             eighth 332    in
-64 to 72       the top's own, west to east  365           inverted
-73             the top's own, east end      362           as shifted
-                                                          in
+64 to 72       the top's own, west to east  367           inverted
+73             the top's own, east end      359           inverted
 =============  ===========================  ============  ===========
 
-The lengths and the inversion at ``scan_out`` are those of release-9's final
-netlists (release 1.0.1), where every chain shifted in simulation; release-8's were
-the same.
+The lengths and the inversion at ``scan_out`` are those of release-11's final
+netlists (release 1.2), where every chain shifted in simulation. The spare flops
+(24 in each tile, 72 in the top) are on no chain.
 
 Pins
 ----
@@ -130,8 +129,8 @@ VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power lay
 are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
 straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
 those points, so the package and bump drop are the chip's. The grid is sized for
-12 mA a bump at 1.25 times the peak workload. Release-9's sign-off (release 1.0.1)
-gives 68.94 mW at TT in the workload (each tile 6.23 mW), which is 8.2 mA a VDD bump
+12 mA a bump at 1.25 times the peak workload. Release-11's sign-off (release 1.2)
+gives 69.20 mW at TT in the workload (each tile 6.23 mW), which is 8.2 mA a VDD bump
 at 0.7 V and 10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
 
 Hand-off views
@@ -189,38 +188,30 @@ that is missing or empty, and on one that is plainly another:
 
 ``make check-handoff-bad`` shows it failing on a damaged copy of the set.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds a forwarding disable for each load port, bits 3:1 of ``CONTROL``
-(interface specification, Register map). It is release 1.0.1's routed top with 15
-flops and 48 gates and buffers added, and nothing moved or removed, so the block's
-outline, pins, power grid and tiles are release 1.0.1's. ``make handoff`` puts its top
-views in ``build/handoff/mouhoun_sq_1.1``, under the same file names as release
-1.0.1's in ``build/handoff/mouhoun_sq``. The LEF keeps the pins and outline, and the
-Liberty, netlist and SPEF are written from release 1.1's own database.
-
-* Scan: the new flops sit in chain 69, which now holds 380 flops, so its pattern
-  appears at ``scan_out[69]`` as shifted in. Every other chain is as in the table
-  above.
-* Clock: the new flops hang on eight existing leaves of the register trees, at most
-  three on a leaf, and no clock buffer was added or moved. At FF the released sinks of
-  those leaves are clocked 0.2 to 1.7 ps later than in release 1.0.1
-  (``make eco-leaves``); the insertion delays above still hold.
-* Timing at sign-off (release-10): setup +33.6 ps at SS, hold +8.1 ps at FF in both
-  modes, against +33.5 ps and +8.2 ps in release 1.0.1.
+Both levels hold groups of spare cells for a later fix in metal alone: 12 groups of
+21 cells in each tile and 36 in the top's spine. A group has two scan flops of the
+design's own type, gates for a select, a qualifier, a compare bit and a polarity
+fix, two buffers and three tie cells (plan, section Spare cells). Every spare input
+is tied low within its group, every output is open, and no spare flop is on a scan
+chain, so the scan table above is unchanged by them. Spares are named
+``spare_GG_TYPE_N`` and keep their names when a change uses them. The
+`Spare-cell map <spare_map.rst>`_ lists each group by level with its centre, size and
+cells, and ``make spare-map`` generates it with ``scripts/spare_map.tcl`` from the
+final databases.
 
 Known limits
 ------------
 
-* The top's hold margin at the fast corner is +8.2 ps in both modes at release 1.0.1
-  (it was +1.5 ps in shift and +1.9 ps in ``func`` at release 1.0), inside the
-  constraints' 8 ps of hold uncertainty, so the chip's clock must arrive with the
-  insertion delay above and its own skew to the block's port registers kept within
-  the budgets.
+* The top's hold margin is +8.7 ps in both modes at release 1.2 (+8.2 ps at release
+  1.0.1), and the tile's +5.3 ps at FF, inside the constraints' 8 ps of hold
+  uncertainty, so the chip's clock must arrive with the insertion delay above and
+  its own skew to the block's port registers kept within the budgets.
 * ``scan_en`` is held at 0 in ``func`` timing. Shift is signed off at 100 MHz only.
 * The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
   so they need that file where they are read.
 * The kit has one set of extraction rules, so the SPEF files of the three corners
-  carry the same parasitics (141.9 pF of wire on the top at each in release 1.0.1).
+  carry the same parasitics (145.0 pF of wire on the top at each in release 1.2).
 

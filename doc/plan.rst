@@ -609,7 +609,9 @@ Release 1.1: forwarding disable per load port
 
 Release 1.1 adds a forwarding disable for each load port. It is made as a functional
 ECO on release 1.0.1's routed top database, so that release 1.0.1 stays buildable and
-signed off unchanged. The tile is not touched.
+signed off unchanged. The tile is not touched. The patches and scripts named below
+are in eco/ at 70648ac; release 1.2 took the change into the RTL, and they left the
+main line.
 
 Specification change
 ~~~~~~~~~~~~~~~~~~~~
@@ -935,3 +937,23 @@ grow by the flops that join it (33 more at most in the top's longest chain, limi
 400). Hold at FF is repaired with the spare buffers of nearby groups, since no cell
 can be added. That change's first run must show that its frozen comparison fails on
 a moved filler and passes on its own rewiring.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release-11 (runs/release_11.rst) built both levels with their spares from a fresh
+clone and signed them off. The first top sign-off missed hold in shift on the AXI
+reset input, which the flow had never timed in shift, so the top's ECO stage now
+repairs hold on the shift constraints too.
+
+==================================  ==================  ==================
+Figure                              sq_tile             mouhoun_sq
+==================================  ==================  ==================
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+setup WNS at SS                     +9.1 ps             +43.1 ps
+hold WNS, func and shift            +5.3 ps (FF)        +8.7 ps
+worst slew                          315.2 ps            302.1 ps
+spare groups, cells                 12, 252             36, 756
+farthest register from a group      18.1 um             21.2 um
+spare cell area                     29.4 um²            86.6 um²
+==================================  ==================  ==================

@@ -70,4 +70,11 @@ release-10  sq_tile         sign-off     +8.3      0         +7.4      --       
 release-10  mouhoun_sq      sign-off     +33.5     0         +8.2      --        pass   3,865        release_10
 release-10  mouhoun_sq_eco  ECO          +33.6     0         +5.2 FF   --        0      --           release_10
 release-10  mouhoun_sq_eco  sign-off     +33.6     0         +8.1      --        pass   3,874        release_10
+release-11  sq_tile         global rt.   -34.8     -69.2     +10.0 FF  0         --     --           release_11
+release-11  sq_tile         ECO          +9.1      0         +5.3 FF   --        0      --           release_11
+release-11  sq_tile         sign-off     +9.1      0         +5.3      --        pass   3,347        release_11
+release-11  mouhoun_sq      global rt.   +8.0      0         +12.0 FF  0         --     --           release_11
+release-11  mouhoun_sq      sign-off     +43.1     0         -22.4     --        --     --           release_11
+release-11  mouhoun_sq      ECO          +43.1     0         --        --        0      --           release_11
+release-11  mouhoun_sq      sign-off     +43.1     0         +8.7      --        pass   3,925        release_11
 ==========  ==============  ===========  ========  ========  ========  ========  =====  ===========  ===============

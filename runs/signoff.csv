@@ -6,18 +6,18 @@ mouhoun_sq,bench_searches_per_cycle,3
 mouhoun_sq,bench_store_writes_per_cycle,1
 mouhoun_sq,bench_workload_end_ns,1976.1
 mouhoun_sq,bench_workload_start_ns,212.1
-mouhoun_sq,cell_area_um2,3864.72
+mouhoun_sq,cell_area_um2,3924.91
 mouhoun_sq,core_area_um2,71968.7
 mouhoun_sq,die_area_um2,72600
 mouhoun_sq,excepted_endpoints,0
 mouhoun_sq,exceptions,1
-mouhoun_sq,hold_slack_ns,0.008218
+mouhoun_sq,hold_slack_ns,0.008742
 mouhoun_sq,period_ns,1.176
-mouhoun_sq,power_mw,68.9422
-mouhoun_sq,setup_slack_ns,0.033493
-mouhoun_sq,synth_cells,21452
-mouhoun_sq,timed_endpoints,26753
-mouhoun_sq,wire_length_um,775209
+mouhoun_sq,power_mw,69.1965
+mouhoun_sq,setup_slack_ns,0.043144
+mouhoun_sq,synth_cells,21282
+mouhoun_sq,timed_endpoints,26828
+mouhoun_sq,wire_length_um,788566
 mouhoun_sq_eco,bench_cycles,2100
 mouhoun_sq_eco,bench_drains_per_cycle,1
 mouhoun_sq_eco,bench_load_latency_max,5
@@ -44,15 +44,15 @@ sq_tile,bench_searches_per_cycle,3
 sq_tile,bench_store_writes_per_cycle,1
 sq_tile,bench_workload_end_ns,1976.1
 sq_tile,bench_workload_start_ns,212.1
-sq_tile,cell_area_um2,3313.86
+sq_tile,cell_area_um2,3346.82
 sq_tile,core_area_um2,5601.05
 sq_tile,die_area_um2,5762.02
 sq_tile,excepted_endpoints,0
 sq_tile,exceptions,1
-sq_tile,hold_slack_ns,0.00741
+sq_tile,hold_slack_ns,0.005303
 sq_tile,period_ns,1.176
-sq_tile,power_mw,6.23241
-sq_tile,setup_slack_ns,0.008314
+sq_tile,power_mw,6.22926
+sq_tile,setup_slack_ns,0.009075
 sq_tile,synth_cells,22399
 sq_tile,timed_endpoints,14290
-sq_tile,wire_length_um,251927
+sq_tile,wire_length_um,252404

@@ -1,0 +1,69 @@
+Release notes
+=============
+
+Each release below names its commit, the run that signed it off and its record in
+runs/. Every earlier release builds from its own commit with ``make signoff`` in a
+fresh clone and an empty build folder.
+
+Release 1.2
+-----------
+
+* Commit and run in the README; record runs/release_11.rst.
+* The next base of the block. Release 1.1's per-port forwarding disable is in the RTL
+  and bench, and the ECO level that made it leaves the main line. A test that stops
+  at its error or cycle limit ends only itself, so a bench list runs every test.
+* Spare cells for later fixes in metal alone (plan, section Spare cells): 12 groups
+  of 21 cells in each tile and 36 in the top's spine, tied low, off the scan chains,
+  FIRM and, apart from the flops, dont_touch. The targets check holds them to the
+  spare rule, and ``make spare-map`` writes their map.
+* Both levels implemented again from synthesis at release 1.0.1's locked limits.
+  The top's ECO stage now also repairs hold in shift, where the first sign-off of
+  the new top missed it on the AXI reset input.
+
+Release 1.1
+-----------
+
+* Commit 70648ac, run release-10 (runs/release_10.rst).
+* A forwarding disable for each load port, bits 3:1 of ``CONTROL`` (interface
+  specification, section Register map), made as a functional ECO on release 1.0.1's
+  routed top. The RTL and bench changes were patches applied to a copy, so release
+  1.0.1 still built and signed off unchanged from the same commit. The ECO scripts
+  wrote the netlist change by hand, placed the new cells in filler beside the cells
+  they joined, hung the new flops on nearby clock leaves, stitched them into top
+  chain 69 and repaired hold at FF on the extracted route.
+* The ECO added 63 cells (15 flops, 34 gates and buffers, 14 hold buffers), moved and
+  removed none, and routed 145 nets again. Its top ``mouhoun_sq_eco`` had setup
+  +33.6 ps at SS and hold +8.1 ps at FF in both modes.
+* One ``make signoff`` in a fresh clone gave SIGNOFF PASS at ``sq_tile`` (27 checks),
+  ``mouhoun_sq`` (29, release 1.0.1 rebuilt unchanged) and ``mouhoun_sq_eco`` (30),
+  with every project check passing on both top databases. The make's verdict step
+  misread the three lines; 70648ac mends it and changes no stage's input, and a
+  second ``make signoff`` of 70648ac in the same build ended with ``signoff: failed:
+  none``. ``make handoff`` gave 38 views, release 1.1's top among them.
+
+Release 1.0.1
+-------------
+
+* Commit 34d8f07, run release-9 (runs/release_9.rst), repeated as release-9b in
+  another folder and environment with the same result at every stage
+  (runs/reproducibility.rst).
+* A flow change only. ``optimize_mirroring`` runs alone after each stage that
+  legalizes, in a session that only reads the database, because its result had
+  followed the checkout's folder through the session's memory layout (plan, section
+  Repeatable builds). The top repairs hold again after its last global route to
+  12 ps at FF, and the ECO stage keeps its 5 ps margin (plan, section Hold margins).
+  ``make compare-builds`` compares two builds stage by stage.
+* SIGNOFF PASS at ``sq_tile`` (27 checks) and ``mouhoun_sq`` (29), in func and shift
+  at SS, TT and FF, with every project check passing. Top setup +33.5 ps at SS and
+  hold +8.2 ps at FF in both modes; tile setup +8.3 ps and hold +7.4 ps. 68.94 mW in
+  the workload at TT. ``make handoff`` gave 26 views.
+
+Release 1.0
+-----------
+
+* Commit 93abad0, run release-8 (runs/release_8.rst).
+* The first release signed off at both levels. Top setup +35.4 ps at SS and hold
+  +1.5 ps at FF in shift.
+* A rebuild of the same sources in another folder gave another top (setup +23.8 ps,
+  hold +1.0 ps), both levels still at SIGNOFF PASS. The builds parted at the top's
+  placement in ``optimize_mirroring``, which release 1.0.1 then mended.

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+# Planned cells of the requirements: 14,000 of the top's own.
+cells = 14000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Planned cells of the requirements: 22,000 a tile.
+cells = 22000
 
 [limits]
 ir_drop_pct = 0.4

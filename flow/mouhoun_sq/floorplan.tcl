@@ -23,7 +23,8 @@ proc um {value} {
 }
 
 # SYNTHESIS BUFFERS
-# ABC buffers for its own load model. Repair rebuffers from placement instead.
+# The synthesized netlist keeps only the buffers on wires from one module's
+# port to another's (synth_unbuffer.tcl). Repair buffers from placement.
 remove_buffers
 
 # DIE

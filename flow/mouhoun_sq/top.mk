@@ -26,15 +26,20 @@ top-report:    $(TOP)/reports/5_place.summary.rpt
 
 # synthesis, with the tile as a black box
 $(TOP)/hash/synth: FORCE
-	@$(STAGE_HASH) $@ $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl $(TOP_SDC) \
-	  "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FLOW_HOME=$(FLOW_HOME)"
+	@$(STAGE_HASH) $@ $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl \
+	  $(TOP_FLOW)/synth_unbuffer.tcl $(TOP_SDC) "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FLOW_HOME=$(FLOW_HOME)"
 
+# The flow's netlist keeps ABC's buffers; the synthesized netlist is that
+# netlist without them (synth_unbuffer.tcl).
 $(TOP)/synth/1_2_yosys.v: $(TOP)/hash/synth
 	@mkdir -p $(TOP)/logs $(TOP)/synth
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(TOP_RESULT)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log
-	cp $(TOP_RESULT)/1_2_yosys.v $@
-	cp $(TOP_REPORT)/synth_stat.txt $(TOP)/synth/synth_stat.txt
+	cp $(TOP_REPORT)/synth_stat.txt $(TOP)/synth/synth_stat_buffered.txt
+	SYNTH_IN=$(TOP_RESULT)/1_2_yosys.v SYNTH_OUT=$@.tmp SYNTH_STAT=$(TOP)/synth/synth_stat.txt \
+	  TILE_RTL="$(TILE_RTL)" FLOW_HOME=$(FLOW_HOME) \
+	  yosys -q -l $(TOP)/logs/1_unbuffer.log -c $(TOP_FLOW)/synth_unbuffer.tcl
+	mv $@.tmp $@
 
 # floorplan: tiles, rows, channels, fences, pins and taps
 $(TOP)/hash/floorplan: FORCE $(TOP)/synth/1_2_yosys.v

@@ -238,7 +238,8 @@ include scripts/handoff.mk
 SIGNOFF_LEVELS = sq_tile mouhoun_sq
 SIGNOFF_CHECKS = targets-sq_tile targets-mouhoun_sq \
                  check-scan-sq_tile check-scan-mouhoun_sq check-fourstate check-flat check-ir \
-                 check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad targets-spares-bad
+                 check-scan-bad check-fourstate-bad check-flat-bad check-ir-bad targets-spares-bad \
+                 targets-channel-bad
 
 .PHONY: signoff signoff-layout targets-sq_tile targets-mouhoun_sq
 signoff:
@@ -272,21 +273,32 @@ targets-mouhoun_sq:
 	LEVEL=mouhoun_sq STAGE=floorplan ODB=$(TOP)/4_pdn.odb $(TARGETS)
 	LEVEL=mouhoun_sq STAGE=final ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb $(TARGETS)
 
+# A target rule's bad input: the check on LEVEL's final database, with the
+# tamper script tests/cases/NAME.tcl, must fail with a line that matches PATTERN.
+# $(call targets_bad,LEVEL,NAME,PATTERN)
+comma := ,
+define targets_bad
+	! LEVEL=$(1) STAGE=final ODB=build/$(1)/final.odb SPARES_PLACED=build/$(1)/5_place.odb TAMPER=tests/cases/$(2).tcl \
+	  $(TARGETS) > $(CHECKS)/$(2)_$(1).log 2>&1
+	grep -q "$(3)" $(CHECKS)/$(2)_$(1).log
+endef
+
 # The spare rule must fail on each level's final database with group 5 removed,
 # and on the tile's with a spare moved and another resized.
-.PHONY: targets-spares-bad
+.PHONY: targets-spares-bad targets-channel-bad
 targets-spares-bad:
 	@mkdir -p $(CHECKS)
-	! LEVEL=sq_tile STAGE=final ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
-	  $(TARGETS) > $(CHECKS)/targets_spares_bad_sq_tile.log 2>&1
-	grep -q "^FAIL spare_groups .*11 groups of 12" $(CHECKS)/targets_spares_bad_sq_tile.log
-	! LEVEL=mouhoun_sq STAGE=final ODB=$(TOP)/final.odb SPARES_PLACED=$(TOP)/5_place.odb TAMPER=tests/cases/targets_spare_group_removed.tcl \
-	  $(TARGETS) > $(CHECKS)/targets_spares_bad_mouhoun_sq.log 2>&1
-	grep -q "^FAIL spare_groups .*35 groups of 36" $(CHECKS)/targets_spares_bad_mouhoun_sq.log
-	! LEVEL=sq_tile STAGE=final ODB=$(TILE)/final.odb SPARES_PLACED=$(TILE)/5_place.odb TAMPER=tests/cases/targets_spare_moved.tcl \
-	  $(TARGETS) > $(CHECKS)/targets_spares_moved.log 2>&1
-	grep -q "^FAIL spare_placement .* 2 moved, resized or removed" $(CHECKS)/targets_spares_moved.log
+	$(call targets_bad,sq_tile,targets_spare_group_removed,^FAIL spare_groups .*11 groups of 12)
+	$(call targets_bad,mouhoun_sq,targets_spare_group_removed,^FAIL spare_groups .*35 groups of 36)
+	$(call targets_bad,sq_tile,targets_spare_moved,^FAIL spare_placement .* 2 moved$(comma) resized or removed)
 	@echo "targets-spares-bad: the rule failed on both levels with a group removed, and on a moved and a resized spare"
+
+# The channel rule must fail on the top's final database with one channel
+# widened past 12 um.
+targets-channel-bad:
+	@mkdir -p $(CHECKS)
+	$(call targets_bad,mouhoun_sq,targets_channel_wide,^FAIL channels .*widest 13\.[0-9]* um)
+	@echo "targets-channel-bad: the channel rule failed on a channel widened past 12 um"
 
 # SPARE-CELL MAP
 # For the integration notes, from both final databases.

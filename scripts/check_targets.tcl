@@ -153,7 +153,6 @@ if {$level eq "mouhoun_sq"} {
     }
   }
   set wrong {}
-  set widest 0.0
   foreach inst $tiles {
     set box [$inst getBBox]
     set north [expr {[um [$box yMin]] >= 110.0 - 12.0}]
@@ -161,7 +160,7 @@ if {$level eq "mouhoun_sq"} {
     if {($north && $orient ne "R0") || (!$north && $orient ne "MX") || ![$inst isFixed]} {
       lappend wrong "[$inst getName] $orient"
     }
-    # footprint by its column and row, and the channel it leaves there
+    # footprint by its column and row
     set column [expr {int([um [$box xMin]] / 110.0)}]
     set x0 [expr {110.0 * $column}]
     set y0 [expr {$north ? 110.0 : 0.0}]
@@ -170,45 +169,60 @@ if {$level eq "mouhoun_sq"} {
     if {$left < 0 || $right < 0 || [um [$box xMax]] > $x0 + 110.0} {
       lappend wrong "[$inst getName] outside its footprint"
     }
-    set widest [expr {max($widest, $left + ($column < 3 ? 0 : $right), $right + 0.0)}]
   }
   result tile_placement [expr {[llength $tiles] == 8 && [llength $wrong] == 0}] \
     "[llength $tiles] tiles, north row R0 and south row MX, fixed: [llength $wrong] wrong [lrange $wrong 0 3]"
 
-  # plain channels between neighbouring tiles of a row
-  set gaps {}
+  # Plain channels: in each tile row, the gap between each tile and its
+  # neighbour to the east, and the gaps between the end tiles and the die's west
+  # and east edges, as the floorplan holds them. The widest is judged.
+  set rows [dict create]
   foreach inst $tiles {
     set box [$inst getBBox]
-    foreach other $tiles {
-      set near [$other getBBox]
-      if {$other eq $inst || [$near yMin] != [$box yMin] || [$near xMin] <= [$box xMin]} continue
-      lappend gaps [expr {[um [$near xMin]] - [um [$box xMax]]}]
+    dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+  }
+  set spans {}
+  set widest -1.0
+  set widest_at ""
+  set narrowest ""
+  dict for {row edges} $rows {
+    lassign $row y_min y_max
+    set previous [$die xMin]
+    foreach edge [concat [lsort -integer -index 0 $edges] [list [list [$die xMax] [$die xMax]]]] {
+      lassign $edge x_min x_max
+      set gap [um [expr {$x_min - $previous}]]
+      lappend spans [list $previous $x_min $y_min $y_max]
+      if {$gap > $widest} {
+        set widest $gap
+        set widest_at [format "x = %.2f um, row at y = %.2f um" [um $previous] [um $y_min]]
+      }
+      if {$narrowest eq "" || $gap < $narrowest} {
+        set narrowest $gap
+      }
+      set previous $x_max
     }
   }
-  set channel 0.0
-  foreach row_gap [lsort -real $gaps] {
-    set channel $row_gap
-    break
-  }
-  result channels [expr {[llength $gaps] > 0 && $channel <= 12.0}] [format "nearest neighbours %.2f um apart (at most 12)" $channel]
+  result channels [expr {[dict size $rows] == 2 && [llength $spans] == 10 && $narrowest >= 0 && $widest <= 12.0}] \
+    [format "widest %.2f um at %s, narrowest %.2f um; %d channels in %d rows, die-edge gaps included (at most 12)" \
+      $widest $widest_at [expr {$narrowest eq "" ? -1.0 : $narrowest}] [llength $spans] [dict size $rows]]
 
-  # no standard cell inside a channel between tiles
+  # no standard cell inside a channel or a die-edge gap
   set in_channel 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y > 55.0 && $y < 110.0} continue
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    foreach tile $tiles {
-      set tile_box [$tile getBBox]
-      set next_x [expr {[um [$tile_box xMax]]}]
-      if {$y >= [um [$tile_box yMin]] && $y <= [um [$tile_box yMax]] && $x > $next_x && $x < $next_x + $channel} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach span $spans {
+      lassign $span x0 x1 y0 y1
+      if {$x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1} {
         incr in_channel
+        break
       }
     }
   }
-  result channel_keepout [expr {$in_channel == 0}] "$in_channel cells inside the channels between tiles"
+  result channel_keepout [expr {[llength $spans] > 0 && $in_channel == 0}] \
+    "$in_channel cells inside the channels and die-edge gaps of the tile rows"
 
   # pin sides of the top by interface
   set sides {

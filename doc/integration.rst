@@ -36,8 +36,10 @@ flushes, and must follow these rules of the interface specification:
 L1 data cache
 -------------
 
-The drain port offers one committed store at a time with a valid and ready handshake,
-and sustains one drain a cycle while retired stores with data wait. A drained store
+The drain port offers one committed store at a time with a valid and ready handshake.
+A store retired with its data is offered six cycles after its retire, and with a
+backlog the port drains one store a cycle, 0.9 a cycle under back-to-back entry
+readouts (interface specification, section Drain). A drained store
 stays searchable for ``K = 3`` cycles after its handshake. This is correct only under
 two assumptions that the chip must hold (interface specification, section Drain):
 

@@ -38,15 +38,18 @@ leave reset on one edge.
 * ``s_axi_aresetn`` must be held low for at least 2 ``axi_clk`` cycles (4 ``clk``
   cycles). As AXI requires, the master drives ``s_axi_arvalid``, ``s_axi_awvalid``
   and ``s_axi_wvalid`` low while ``s_axi_aresetn`` is low.
-* The two resets may be asserted alone or together, in any order.
+* The two resets may be asserted alone or together, in any order. At power-up both
+  resets must be asserted.
 
 A core reset alone (``rst_n`` low) empties the queue: pointers, valid bits, drain
 buffer, pipelines, counters and the protocol error flag are cleared. Loads presented
 within the five cycles before the core reset is taken get no result. The AXI
 registers of the AXI domain (forwarding disables, readout index) keep their values.
 An AXI read that was accepted and still waits for an entry readout when the core
-reset is taken completes with ``SLVERR`` and zero data. The AXI port accepts no
-address or write data while the core is in reset.
+reset is taken completes with ``SLVERR`` and zero data. An entry read whose
+``s_axi_rvalid`` rises at that edge completes with ``OKAY`` and its data. A read of any
+other register completes at its address handshake. The AXI port accepts no address or
+write data while the core is in reset.
 
 An AXI reset alone (``s_axi_aresetn`` low) clears the AXI domain: the forwarding
 disables (forwarding enabled on every port), the readout index, and any transfer in
@@ -59,7 +62,8 @@ Queue ready
 ~~~~~~~~~~~
 
 ``sq_ready`` is a registered output. It is 0 from the edge that takes the core reset
-until every tile is out of reset, and then rises. While ``sq_ready`` is 0:
+until every tile is out of reset, and rises at the ``clk`` edge after the one that
+samples ``rst_n`` high. While ``sq_ready`` is 0:
 
 * ``st_free`` is 0,
 * load requests, store writes, retire counts and flushes are ignored, and a load
@@ -103,7 +107,8 @@ The load's age
 ``ldN_age`` is the pointer that the first store younger than the load, in program
 order, takes. In a bundle that mixes stores and loads this is the tail plus the
 stores of the same bundle that are older than the load. A load's age must lie in
-[``commit``, ``tail``] after the allocations of its own cycle. In a flush cycle the
+[``commit``, ``tail``], with ``commit`` as it stands before the retire of its own cycle
+and ``tail`` after its allocations. In a flush cycle the
 bound is the tail before the flush, because such a load is answered from the queue
 as it stood before the flush.
 
@@ -215,8 +220,20 @@ Port                    Width  Dir  Meaning
 
 Stores are drained in order, one per handshake (``drain_valid`` and ``drain_ready``
 both 1 at an edge). The head entry is offered once it is retired and its data is
-ready. ``drain_valid`` stays 1 with the payload unchanged until the handshake. The
-queue sustains one drain every cycle while retired stores with data are waiting.
+ready. ``drain_valid`` stays 1 with the payload unchanged until the handshake.
+
+The drain reads the tiles ahead of the offer, so a newly retired store waits:
+
+* A store retired in cycle ``c`` with its data already written is offered in cycle
+  ``c+6``, or in the cycle after the handshake of the store ahead of it if that is
+  later.
+* A store whose data write comes after its retire, in cycle ``d``, is offered in cycle
+  ``d+7``.
+* An entry readout can delay the offer by one cycle.
+
+With a backlog the queue drains one store every cycle. Each entry readout takes the
+tiles' read port from the drain for one cycle, so back-to-back readouts lower the rate
+to 0.9 a cycle.
 
 A drained store stays searchable for ``K = 3`` cycles. After a handshake in cycle
 ``d``, loads presented in cycles up to ``d+2`` still see the store, and
@@ -268,11 +285,15 @@ the usual signals ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
   data; the slave may take them in either order or together. The write handshake
   completes at the edge that takes the later of the two, and the register is written
   at that edge.
-* Address bits 1:0 are ignored. Unmapped addresses read as zero and ignore writes,
-  with an ``OKAY`` response.
+* Address bits 1:0 are ignored. Unmapped addresses read as zero. Writes to read-only
+  registers and to unmapped addresses are ignored, with an ``OKAY`` response.
 * ``s_axi_wstrb`` selects the bytes written; a register bit is written only when the
   strobe of its byte is set.
-* The readies are 0 while either reset is asserted, so no transfer is accepted then.
+* ``s_axi_awready`` and ``s_axi_wready`` are 1 while no write is held or waiting for
+  its response, and ``s_axi_arready`` is 1 while no read is in progress or waiting for
+  its response, except while a reset is in effect. A reset is in effect from the
+  ``axi_clk`` edge that samples it asserted up to and including the first ``axi_clk``
+  edge that samples it released, and the readies are 0 then.
 
 Register map
 ~~~~~~~~~~~~
@@ -302,27 +323,38 @@ Offset   Name                    Type  Contents
 0x058    ``PROTOCOL_ERRORS``     RW    protocol errors
 =======  ======================  ====  ==========================================
 
+Bits that the register map does not list are reserved, ignored when written and read
+as 0.
+
 * Bits 3:0 of ``CONTROL`` read back as written. They change together at the edge
   that completes the write handshake, when ``s_axi_wstrb[0]`` is set. A load
   presented in the cycle that ends at that edge uses the old values, and a load
-  presented in any later cycle uses the new ones. Bits 31:4 are reserved, ignored
-  when written and read as 0.
+  presented in any later cycle uses the new ones.
 * Forwarding is disabled on load port N while bit 0 or bit N+1 of ``CONTROL`` is set.
   A load presented on a disabled port replays whenever any byte of its mask has a
   youngest older store, with or without data (section Result rules), and the other
   ports forward as before. With bit 0 and a port's bit both set, clearing bit 0
   leaves that port disabled. Releases 1.0 and 1.0.1 have bit 0 alone, and bits 3:1
   read as 0 there.
-* Each read of an ``ENTRY_*`` word reads entry ``READ_INDEX`` through the tiles' read
-  port, which the readout shares with the drain, and returns the entry as it stands
-  at one cycle between the address handshake and the data. A readout and a drain of
-  the same entry may be in either order. The readout takes several core cycles, and
-  ``s_axi_rvalid`` follows when the data is back.
+* Each read of an ``ENTRY_*`` word reads entry ``READ_INDEX`` as it stood before the
+  address handshake, through the tiles' read port, which the readout shares with the
+  drain. It returns the entry as it stands at one cycle between the address handshake
+  and the data. A readout and a drain of the same entry may be in either order.
+  ``s_axi_rvalid`` rises at the third ``axi_clk`` edge after the address handshake,
+  also against a drain every cycle.
+* A read of any other register returns it as it stands in the cycle that ends at the
+  address handshake, and ``s_axi_rvalid`` rises at that handshake. Events reach the
+  registers with a lag. ``head``, ``commit`` and ``tail`` show the events presented up
+  to one cycle before that cycle, the counters up to two cycles before it (for the
+  load counters, the cycle in which the result leaves), and the protocol error flag
+  and ``PROTOCOL_ERRORS`` up to three cycles before it. ``search_head`` moves as the
+  section Drain gives.
 * ``LOADS``, ``FORWARDS`` and ``REPLAYS`` count results as they leave the result
   ports. ``ALLOCATIONS`` counts the allocations kept, ``DRAINS`` the handshakes and
   ``FLUSHES`` the flushes taken while ``sq_ready`` is 1.
-* The counters are 32 bits, count in the core domain, and wrap. A write of any value
-  clears a counter. A counter increment in the cycle of that write is lost.
+* The counters are 32 bits, count in the core domain, and wrap. A write clears the
+  bytes of a counter whose strobes are set, whatever its data. A counter increment in
+  the cycle of that write is lost.
 * The protocol error flag is set by every protocol error and cleared by writing 1 to
   bit 0 of ``ERROR``. An error in the cycle of that write keeps it set.
 
@@ -377,6 +409,8 @@ in flight                                    the old values, later ones find
                                              forwarding enabled
 Entry readout against drain                  Either order; the readout returns the entry
                                              as it stood at one cycle of the readout
+``ENTRY_*`` read and a ``READ_INDEX`` write  The read uses the old index
+completed at its address handshake
 Core reset during an accepted entry          The read completes with ``SLVERR`` and
 readout                                      zero data
 Counter increment and counter clear in one   The clear wins

@@ -44,12 +44,14 @@ store before its data write, which the specification counts as a protocol error
 and still defines. The L1 makes a drained store readable ``W = 3`` cycles after the
 handshake, and ``drain_ready`` is free in every cycle.
 
-A load is presented at the start of a cycle with any age in [``commit``,
-``tail``]. It searches the window [``search_head``, age) as the specification
-states and replays when a byte's youngest older store has no data. For each byte
-without a hit it later reads the L1, ``R >= 0`` cycles after it was presented. The
-core retires no store younger than a load before that load's L1 read, and a flush
-ends a pending load that is younger than the new commit.
+A load is presented at the start of a cycle with any age in [``commit``, ``tail``],
+with ``commit`` as it stands before the retire of its own cycle and ``tail`` after its
+allocations (interface specification, section The load's age). It searches the
+window [``search_head``, age) as the specification states and replays when a byte's
+youngest older store has no data. For each byte without a hit it later reads the L1,
+``R >= 0`` cycles after it was presented. The core retires no store younger than a
+load before that load's L1 read, and a flush ends a pending load that is younger than
+the new commit.
 
 Properties:
 
@@ -181,8 +183,9 @@ Left out
   state, three at a time on the three ports, with idle cycles to their results. A
   fault in which a later write reaches an earlier load would not be seen. The plan
   has no such path.
-* The latency from a retired, data-ready head to ``drain_valid``. The specification
-  gives no bound, and the message model offers the drain in the next cycle.
+* The latency from a retired, data-ready head to ``drain_valid``, which the
+  specification bounds (section Drain). The message model offers the drain in the
+  next cycle.
 * The drain read must not reach an entry before the data write that made it
   data-ready. With a scoreboard set at the end of the write's cycle, this holds when
   the read request passes the same two registers as the entry writes. It is not

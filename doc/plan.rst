@@ -560,8 +560,7 @@ Figure                             ``sq_tile``                 ``mouhoun_sq``
 sign-off                           SIGNOFF PASS                SIGNOFF PASS
 setup WNS at SS, ``func``          +8.3 ps                     +35.4 ps
 hold WNS, worst corner and mode    +7.4 ps (FF)                +1.5 ps (FF, ``shift``)
-cells after synthesis              22,399                      21,452 (183,875 placed
-                                                               over both levels)
+cells after synthesis              22,399                      21,452
 outline                            106.70 x 54.00 um, 52.0%    440 x 165 um
 power in the workload at TT        6.23 mW                     68.95 mW
 static drop, own share             0.284%                      1.04%
@@ -593,8 +592,7 @@ Figure                             ``sq_tile``                 ``mouhoun_sq``
 sign-off                           SIGNOFF PASS                SIGNOFF PASS
 setup WNS at SS, ``func``          +8.3 ps                     +33.5 ps
 hold WNS, worst corner and mode    +7.4 ps (FF)                +8.2 ps (FF, both modes)
-cells after synthesis              22,399                      21,452 (183,875 placed
-                                                               over both levels)
+cells after synthesis              22,399                      21,452
 power in the workload at TT        6.23 mW                     68.94 mW
 static drop, own share             0.284%                      1.04%
 SLVT share, routed                 16.2%                       19.0%

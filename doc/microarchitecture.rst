@@ -10,8 +10,8 @@ Sizes
 -----
 
 ``rtl/sq_pkg.sv`` holds the sizes. Both levels import it, so the tile is instantiated
-with no parameter override. At release 1.0 the tile synthesizes to 22,399 cells and
-the top to 21,452 of its own with 3,647 flops (plan, section Results of release 1.0).
+with no parameter override. The synthesized and placed cell counts of both levels are
+in the README's targets table.
 
 =================  =====  ==========================================
 Name               Value  Meaning

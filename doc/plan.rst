@@ -955,3 +955,44 @@ spare groups, cells                 12, 252             36, 756
 farthest register from a group      18.1 um             21.2 um
 spare cell area                     29.4 um²            86.6 um²
 ==================================  ==================  ==================
+
+Release 1.2.1: planned size and channel rule
+--------------------------------------------
+
+Two checks were weaker than the requirements. Sign-off's size check held each level
+to 1.5 times a planned size that was twice the requirements' figure, and the top's
+channel rule judged the narrowest gap between tiles. The locked limits now give
+22,000 cells for the tile and 14,000 for the top's own, so the top's synthesized
+netlist must stay within 21,000 cells. At release 1.2 it had 21,282, of which 1,849
+were buffers that ABC adds for its own load model and that the floorplan removed
+before placement in every release. The top's synthesis step now removes them, and
+the netlist keeps only the smallest buffer on a wire from one module port straight to
+another. The channel rule now takes each gap between neighbouring tiles of a row and
+between the end tiles and the die edges, as the floorplan script does, and judges the
+widest; a bad input with one channel widened must fail it. The RTL is release 1.2's,
+and both levels are implemented again.
+
+Results of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release-12 (runs/release_12.rst) built both levels from synthesis and signed them
+off. The tile came out with release 1.2's figures at every stage that the run
+records give.
+
+==================================  ==================  ==================
+Figure                              sq_tile             mouhoun_sq
+==================================  ==================  ==================
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+synthesized cells (limit)           22,399 (33,000)     19,922 (21,000)
+placed cells without, with spares   24,587, 24,839      29,478, 30,234
+setup WNS at SS                     +9.1 ps             +24.7 ps
+hold WNS, func and shift            +5.3 ps (FF)        +7.8 ps (FF)
+worst slew                          315.2 ps            317.8 ps (FF)
+widest channel                      --                  3.46 um
+==================================  ==================  ==================
+
+Flat timing fails at SS in func: a path from the store control into tile 7 misses
+setup by 9.1 ps, where the top's own timing with the tile's view reads +84.4 ps. The
+top drives that tile pin with a slew of 515.9 ps, and 1,239 tile input pins lie above
+320 ps, because no limit holds the top's repair at the tiles' pins. The next top
+layout needs that limit (runs/release_12.rst).

@@ -5,10 +5,29 @@ Each release below names its commit, the run that signed it off and its record i
 runs/. Every earlier release builds from its own commit with ``make signoff`` in a
 fresh clone and an empty build folder.
 
+Release 1.2.1
+-------------
+
+* Commit and run in the README; record runs/release_12.rst.
+* The locked planned cells are the requirements' figures, 22,000 for the tile and
+  14,000 for the top's own, so sign-off's size check allows 33,000 and 21,000
+  synthesized cells.
+* The top's synthesized netlist leaves out ABC's buffers, which the floorplan had
+  always removed: 19,922 cells of its own, where release 1.2 had 21,282. The RTL is
+  release 1.2's.
+* The top's channel rule judges the widest gap between neighbouring tiles and at the
+  die edges, and fails on a bad input with one channel widened.
+* Both levels implemented again from synthesis. The tile came out with release 1.2's
+  figures; the top has a new placement, with less setup margin (+24.7 ps against
+  +43.1 ps) and less slew margin (317.8 ps at FF against 302.1 ps).
+* Both levels sign off, but flat timing fails at SS by 9.1 ps on a path into tile 7,
+  whose pin the top drives with a 515.9 ps slew. No limit holds the top's repair at
+  the tiles' pins, and 1,239 of them lie above 320 ps.
+
 Release 1.2
 -----------
 
-* Commit and run in the README; record runs/release_11.rst.
+* Commit 5086fed, run release-11 (runs/release_11.rst).
 * The next base of the block. Release 1.1's per-port forwarding disable is in the RTL
   and bench, and the ECO level that made it leaves the main line. A test that stops
   at its error or cycle limit ends only itself, so a bench list runs every test.

@@ -77,4 +77,10 @@ release-11  mouhoun_sq      global rt.   +8.0      0         +12.0 FF  0        
 release-11  mouhoun_sq      sign-off     +43.1     0         -22.4     --        --     --           release_11
 release-11  mouhoun_sq      ECO          +43.1     0         --        --        0      --           release_11
 release-11  mouhoun_sq      sign-off     +43.1     0         +8.7      --        pass   3,925        release_11
+release-12  sq_tile         global rt.   -34.8     -69.2     +10.0 FF  0         --     --           release_12
+release-12  sq_tile         ECO          +9.1      0         +5.3 FF   --        0      --           release_12
+release-12  sq_tile         sign-off     +9.1      0         +5.3      --        pass   3,347        release_12
+release-12  mouhoun_sq      global rt.   -17.1     -20.3     +12.0 FF  0         --     --           release_12
+release-12  mouhoun_sq      ECO          +24.7     0         --        --        0      --           release_12
+release-12  mouhoun_sq      sign-off     +24.7     0         +7.8      --        pass   3,971        release_12
 ==========  ==============  ===========  ========  ========  ========  ========  =====  ===========  ===============

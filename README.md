@@ -9,56 +9,60 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed top (440 x 165 um) of release-11 (release 1.2), with the
+The picture is the routed top (440 x 165 um) of release-12 (release 1.2.1), with the
 eight tiles in two rows, the spine between them and the port-buffer rows along the
-north and south die edges; the routed tile is in runs/sq_tile_routed.png.
+north and south die edges; the routed tile of the same run is in
+runs/sq_tile_routed.png.
 
-## Release 1.2
+## Release 1.2.1
 
-**Release 1.2 is commit 5086fed.** It is the block's new base:
+**Release 1.2.1 is commit 571f160.** It is release 1.2 (5086fed, the base with the
+per-port forwarding disable in the RTL and spare cells at both levels) held to two
+checks that had been weaker than the requirements:
 
-- the forwarding disable for each load port (bits 3:1 of `CONTROL`, interface
-  specification), which release 1.1 added by an ECO, is now in the RTL and bench;
-- both levels hold spare cells for later fixes in metal alone: 12 groups of 21 cells
-  in each tile and 36 in the top's spine (doc/plan.rst, section Spare cells; map in
-  doc/spare_map.rst);
-- both levels were implemented again from synthesis at the same locked limits.
+- the locked planned cells are the requirements' figures (22,000 a tile, 14,000 of
+  the top's own), so sign-off's size check allows 33,000 and 21,000 synthesized
+  cells; the top's synthesis now leaves out the buffers that ABC adds for its own load
+  model and that the floorplan always removed, which brings the top from 21,282 to
+  19,922 cells with the same RTL;
+- the top's channel rule judges the widest channel between neighbouring tiles and at
+  the die edges, and fails on a bad input with one channel widened.
 
-One `make signoff FLOW_THREADS=8 THREADS=4` from a fresh clone with an empty build
-folder (release-11, runs/release_11.rst) gave SIGNOFF PASS at `sq_tile` (26 checks
-passed) and at `mouhoun_sq` (28), every project check passing, and `signoff: failed:
-none`; `--record` renewed runs/signoff.csv, and `make handoff` rebuilt the hand-off
-set (26 views, check passed). The clone was brought forward during the run to mend the
-spares' supply pins and the top's hold in shift, and each time `make` redid only the
-stages whose inputs had changed (runs/release_11.rst says which). signoff/pending is
-empty.
+Both levels were implemented again from synthesis. One `make signoff
+FLOW_THREADS=8 THREADS=4` with an empty build folder (release-12,
+runs/release_12.rst) gave SIGNOFF PASS at `sq_tile` (27 checks passed) and at
+`mouhoun_sq` (29), and `--record` renewed runs/signoff.csv. signoff/pending is
+empty. **One project check fails:** flat timing across the hierarchy misses setup by
+9.1 ps at SS on one path from the top into tile 7, so the make ended with
+`signoff: failed: check-flat`, and release 1.2.1 is not clean (section Open items).
+Every other project check passed.
 
-Earlier releases (1.0 at 93abad0, 1.0.1 at 34d8f07, 1.1 at 70648ac) build from their
-own commits with `make signoff` in a fresh clone and an empty build folder; what each
-changed and measured is in doc/release_notes.rst.
+Earlier releases (1.0 at 93abad0, 1.0.1 at 34d8f07, 1.1 at 70648ac, 1.2 at 5086fed)
+build from their own commits with `make signoff` in a fresh clone and an empty build
+folder; what each changed and measured is in doc/release_notes.rst.
 
-| target | limit | measured, release 1.2 | source |
+| target | limit | measured, release 1.2.1 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (26 checks passed) and SIGNOFF PASS mouhoun_sq (28 passed), nothing pending | `signoff run --record` at each level |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +43.1 ps, hold +8.7 ps (FF, func and shift) | sign-off slack |
+| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed), nothing pending | `signoff run --record` at each level |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +24.7 ps, hold +7.8 ps (FF, func and shift) | sign-off slack |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run, RTL and netlists | sign-off bench and gatesim |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
-| size | about 190,000 placed cells | 183,502 cells over both levels after synthesis (tile 22,399, top 19,430 of its own); spares are added later and not counted | sign-off size |
-| placed cells | for the record | tile 24,587 without spares, 24,839 with; top 28,899 of its own without spares, 29,655 with | sign-off placement |
+| size | about 190,000 placed cells | over the estimate: 228,946 placed cells over both levels with spares (8 x 24,839 + 30,234), 226,174 without (8 x 24,587 + 29,478), 19% over without spares; the top's own placed cells are 2.1 times its planned 14,000. Synthesized: tile 22,399 (1.02 times its planned 22,000), top 19,922 of its own (1.42 times 14,000; 21,282 with ABC's buffers), both within sign-off's 1.5 times | sign-off size, final databases |
+| placed cells | for the record | tile 24,587 without spares, 24,839 with; top 29,478 of its own without spares, 30,234 with | final databases, without taps and fill |
 | starting utilization | 52% in the tiles | 52.0% at floorplan (106.70 x 54.00 um outline, 5,762 um²) | targets-sq_tile |
 | spare cells | about 1% of the tile's cells and 2 to 3% of the top's own; every register within 25 um of a group; none in a channel or strip | tile 12 groups, 252 cells (1.0%), farthest register 18.1 um; top 36 groups, 756 cells (2.6% of its own), farthest spine register 21.2 um; none outside the core or spine, every spare where placement put it | targets-sq_tile, targets-mouhoun_sq |
-| channels | at most 12 um | 3.02 um between the placed tiles | targets-mouhoun_sq |
-| clock slew | 60 ps at TT | tile 37.0 ps, top 36.7 ps | sign-off clocks |
-| port registers | within 5% of the period of the mean arrival | tile 32.2 ps, top 25.0 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
-| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 302.1 ps; 0 pins over | sign-off electrical |
-| power | 40 to 80 mW planned at TT | 69.20 mW in the workload at TT (each tile 6.23 mW) | sign-off power |
-| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.284% (VDD), top 1.04% (VDD)% | sign-off ir |
+| channels | at most 12 um | widest 3.46 um, of the ten gaps between neighbouring tiles and at the die's west and east edges (narrowest 1.52 um) | targets-mouhoun_sq |
+| clock slew | 60 ps at TT | tile 37.0 ps, top 41.1 ps | sign-off clocks |
+| port registers | within 5% of the period of the mean arrival | tile 32.2 ps, top 21.7 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
+| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 317.8 ps (FF); 0 pins over | sign-off electrical |
+| power | 40 to 80 mW planned at TT | 69.31 mW in the workload at TT (each tile 6.23 mW) | sign-off power |
+| static IR drop, own share | tile 0.4%, top 2.0% | tile 0.284% (VDD), top 1.04% (VDD) | sign-off ir |
 | IR drop per tile instance | 3% at 1.25 times the workload | worst 1.66% (VDD, segments 2 and 4), 0.91% on VSS; all eight instances pass on both rails | check-ir |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | passes in all four: register setup +9.1 ps at SS (inside a tile), port setup +47.3 ps; register hold +5.3 ps and port hold +9.5 ps at FF | check-flat |
-| SLVT share | at most 35% per level | tile 16.1% of 24,803 cells, top 19.9% of 29,544, routed | targets |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | **fails at SS in func**: register setup -9.1 ps from `u_store_control/s1_slot[0][4]` to tile 7's `wr_valid_q[0]`; port setup +20.9 ps; the other three runs pass, register hold +4.9 ps and port hold +9.1 ps at FF | check-flat |
+| SLVT share | at most 35% per level | tile 16.1% of 24,803 cells, top 19.5% of 30,123, routed | targets |
 | scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 367; all 74 shift through the final netlists | targets and check-scan |
 | DRC and LVS | no class of error beyond a stock block's | clean at both levels | sign-off drc, lvs |
 
@@ -94,7 +98,7 @@ The project's own checks, each with a bad-input target that must fail:
 
 | check | target | bad input |
 |---|---|---|
-| floorplan, scan and spare targets (utilization, SLVT share, channels, keep-outs, pin sides, orientation, layers, chains, spare groups, ties, distance and places) | `targets-sq_tile`, `targets-mouhoun_sq` (and in CI) | a tile pin moved north (CI); `targets-spares-bad` |
+| floorplan, scan and spare targets (utilization, SLVT share, channels, keep-outs, pin sides, orientation, layers, chains, spare groups, ties, distance and places) | `targets-sq_tile`, `targets-mouhoun_sq` (and in CI) | a tile pin moved north (CI); `targets-spares-bad`, `targets-channel-bad` |
 | scan shift through every chain on the final netlists | `check-scan-sq_tile`, `check-scan-mouhoun_sq` | `check-scan-bad` |
 | four-state simulation, no control output unknown after reset | `check-fourstate` | `check-fourstate-bad` |
 | flat timing across the hierarchy, SS and FF, func and shift | `check-flat` | `check-flat-bad` |
@@ -107,6 +111,18 @@ The project's own checks, each with a bad-input target that must fail:
 
 signoff/pending is empty: both levels sign off and no item is waived. What remains:
 
+- Flat timing fails at SS in func by 9.1 ps, on the path from
+  `u_store_control/s1_slot[0][4]` through the top's buffer `place7364` to tile 7's
+  `wr_valid[0]` and its register `wr_valid_q[0]`. The top's own timing, with the
+  tile's view, reads +84.4 ps on that path, 93.5 ps more than flat timing. The wire
+  from `place7364` reaches the tile pin with a slew of 515.9 ps, and the tile's input
+  buffers are much slower at that slew than its view allows. The cause is wider: at
+  the top's final database, with the flow's extraction at SS, 1,239 tile input pins
+  see more than 320 ps of slew (the worst 973 ps, at tile 7's `ld_valid[0]`). Neither the flow's repair nor
+  sign-off's electrical check holds a limit at the tiles' pins, since the tile's
+  views give none. The fix is a slew limit at the tile pins for the top's repair
+  from placement on, and a new top layout; it was not made. Earlier releases were
+  not measured for these slews.
 - The spare gates and ties are dont_touch from placement on, and `global_connect`
   skips such cells (ODB-0383), so their supply pins are open from the placement
   stage to the ECO stage and are joined only in the finish stage, which stops on any
@@ -127,14 +143,18 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
   Two top-level mutants survive, as in release 1.0.1: bit 23 of the FLUSHES counter,
   which no bench run of the allowed length reaches, and a window compare in the first
   tile that its tied segment number makes constant (doc/plan.rst, section Mutants).
-- Sign-off's lock check was not applicable in release-11's build clone, which lay
-  outside the folder that holds the reference copy of the locked limits. Run with
-  `--only lock` in the development checkout at the same commit, it passed at both
-  levels (2 of 2 items each).
-- Repeatability: a second build in another folder (release-11b) matched release-11
-  at every stage of the tile, from synthesis to the views, and of the top through its
-  placement; it went no further. `optimize_mirroring` still orders its work by memory
-  address, so another OpenROAD build or allocator could differ.
+- Repeatability: release-12's tile, built on a new machine, gave release-11's figures
+  in every tile row of runs/signoff.csv. No second build of release 1.2.1 was made, so
+  the top was not compared stage by stage with another build. `optimize_mirroring`
+  still orders its work by memory address, so another OpenROAD build or allocator
+  could differ.
+- The top's new placement left less margin than release 1.2's: setup +24.7 ps at SS
+  (release 1.2: +43.1 ps), and a worst slew of 317.8 ps at FF against the 320 ps
+  limit (release 1.2: 302.1 ps), on one pin in the store control.
+- The interface specification does not say what a register read returns when its
+  address handshake comes at the first `axi_clk` edge after a clearing write to
+  `ERROR` or to a counter. A directed simulation of the RTL returned the value from
+  before the clear there; a read issued after the write response sees the clear.
 - Most north and south port wires reach the spine through the 3 um channels between
   tiles rather than over them on M7, so the channels carry the store-write and scan
   buses.

@@ -57,7 +57,7 @@ folder; what each changed and measured is in doc/release_notes.rst.
 | channels | at most 12 um | widest 3.46 um, of the ten gaps between neighbouring tiles and at the die's west and east edges (narrowest 1.52 um) | targets-mouhoun_sq |
 | clock slew | 60 ps at TT | tile 37.0 ps, top 41.1 ps | sign-off clocks |
 | port registers | within 5% of the period of the mean arrival | tile 32.2 ps, top 21.7 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
-| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 317.8 ps (FF); 0 pins over | sign-off electrical |
+| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 317.8 ps (FF); 0 cell pins over. Not held: the top drives 1,239 tile input pins above 320 ps at SS, worst 973 ps (Open items) | sign-off electrical; OpenSTA on the top's final database |
 | power | 40 to 80 mW planned at TT | 69.31 mW in the workload at TT (each tile 6.23 mW) | sign-off power |
 | static IR drop, own share | tile 0.4%, top 2.0% | tile 0.284% (VDD), top 1.04% (VDD) | sign-off ir |
 | IR drop per tile instance | 3% at 1.25 times the workload | worst 1.66% (VDD, segments 2 and 4), 0.91% on VSS; all eight instances pass on both rails | check-ir |

@@ -121,8 +121,9 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
   see more than 320 ps of slew (the worst 973 ps, at tile 7's `ld_valid[0]`). Neither the flow's repair nor
   sign-off's electrical check holds a limit at the tiles' pins, since the tile's
   views give none. The fix is a slew limit at the tile pins for the top's repair
-  from placement on, and a new top layout; it was not made. Earlier releases were
-  not measured for these slews.
+  from placement on, and a new top layout; it was not made. A trial on release-12's
+  placement with a design-wide 320 ps limit added 940 buffers and left 19 pins above
+  it (runs/release_12.rst). Earlier releases were not measured for these slews.
 - The spare gates and ties are dont_touch from placement on, and `global_connect`
   skips such cells (ODB-0383), so their supply pins are open from the placement
   stage to the ECO stage and are joined only in the finish stage, which stops on any

@@ -158,9 +158,9 @@ their input pins no slew limit, so neither the top's repair nor sign-off's
 electrical check, which holds the top's own cell pins to 320 ps and passed, looks at
 them. Release-11's top was not measured for these slews, and its flat timing
 passed. The fix, a slew limit at the tile pins from the top's placement on, needs a
-new top layout and sign-off, which did not fit in this run. A trial outside the flow
-on a copy of release-12's placement session read 1,480 tile input pins above 320 ps
-with placement parasitics; with ``set_max_transition 320 [current_design]``,
+new top layout and sign-off, which did not fit in this run. A session outside the flow
+on release-12's placement database read 1,480 tile input pins above 320 ps with
+placement parasitics; with ``set_max_transition 320 [current_design]``,
 ``repair_design`` inserted 940 buffers on 489 nets and left 19 pins above, and the
 worst setup slack at SS read +38.5 ps. Those 19 pins were not looked at.
 

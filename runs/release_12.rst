@@ -177,8 +177,8 @@ Every other check passed:
   and 4), 0.91% on VSS, all eight pass.
 * each bad input failed as it must (scan, four-state, flat, drop, spares, channel).
 
-``make handoff`` gave 26 views and its check passed; ``check-handoff-bad`` was not
-run. ``make spare-map`` renewed doc/spare_map.rst, whose top groups moved with the new
+``make handoff`` gave 26 views and its check passed; ``check-handoff-bad`` failed
+on its damaged copy as it must. ``make spare-map`` renewed doc/spare_map.rst, whose top groups moved with the new
 placement; ``make pin-map`` gave the same pin map; ``make insertion-delay`` gave the
 integration notes' new table (595.7 ps mean at SS, release 1.2 572.6 ps).
 

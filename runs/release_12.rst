@@ -182,12 +182,23 @@ on its damaged copy as it must. ``make spare-map`` renewed doc/spare_map.rst, wh
 placement; ``make pin-map`` gave the same pin map; ``make insertion-delay`` gave the
 integration notes' new table (595.7 ps mean at SS, release 1.2 572.6 ps).
 
+Repeat build
+------------
+
+Release-12b is a second clone at 571f160 in another folder
+(/var/cache/mouhoun-sq/r121b), which built the top from synthesis to placement at
+eight threads with release-12's tile views. ``scripts/compare_builds.py`` found
+every stage the same: the synthesized netlist and its log figures, and the DEF,
+netlist and log figures of the floorplan, scan, power grid and placement stages.
+It built nothing further, so the later stages read MISSING.
+
 What failed or went unchecked
 -----------------------------
 
 * Flat timing fails at SS in func by 9.1 ps (above); 1,239 tile input pins are
   driven above 320 ps of slew at the top.
-* No second build of release 1.2.1 was made; the tile's figures equal release-11's.
+* The repeat build (release-12b, below) went through the top's placement only; the
+  tile's figures equal release-11's.
 * The spare gates' and ties' supply pins stay open from placement to the ECO stage;
   the finish stage joins them.
 * The later metal-only change's own checks were not run.

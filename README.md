@@ -145,8 +145,9 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
   which no bench run of the allowed length reaches, and a window compare in the first
   tile that its tied segment number makes constant (doc/plan.rst, section Mutants).
 - Repeatability: release-12's tile, built on a new machine, gave release-11's figures
-  in every tile row of runs/signoff.csv. No second build of release 1.2.1 was made, so
-  the top was not compared stage by stage with another build. `optimize_mirroring`
+  in every tile row of runs/signoff.csv. A second build of the top at 571f160 in
+  another folder (release-12b, from release-12's tile views) was the same as
+  release-12 at every stage from synthesis to placement; it went no further. `optimize_mirroring`
   still orders its work by memory address, so another OpenROAD build or allocator
   could differ.
 - The top's new placement left less margin than release 1.2's: setup +24.7 ps at SS

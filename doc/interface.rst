@@ -415,4 +415,8 @@ Core reset during an accepted entry          The read completes with ``SLVERR`` 
 readout                                      zero data
 Counter increment and counter clear in one   The clear wins
 cycle
+Read of ``ERROR`` or ``PROTOCOL_ERRORS``     The read returns the value from before
+whose address handshake is at the first      the clear
+``axi_clk`` edge after a write that clears
+it
 ===========================================  ========================================

@@ -153,10 +153,6 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
 - The top's new placement left less margin than release 1.2's: setup +24.7 ps at SS
   (release 1.2: +43.1 ps), and a worst slew of 317.8 ps at FF against the 320 ps
   limit (release 1.2: 302.1 ps), on one pin in the store control.
-- The interface specification does not say what a register read returns when its
-  address handshake comes at the first `axi_clk` edge after a clearing write to
-  `ERROR` or to a counter. A directed simulation of the RTL returned the value from
-  before the clear there; a read issued after the write response sees the clear.
 - Most north and south port wires reach the spine through the 3 um channels between
   tiles rather than over them on M7, so the channels carry the store-write and scan
   buses.

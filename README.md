@@ -31,8 +31,8 @@ checks that had been weaker than the requirements:
 Both levels were implemented again from synthesis. One `make signoff
 FLOW_THREADS=8 THREADS=4` with an empty build folder (release-12,
 runs/release_12.rst) gave SIGNOFF PASS at `sq_tile` (27 checks passed) and at
-`mouhoun_sq` (29), and `--record` renewed runs/signoff.csv. signoff/pending is
-empty. **One project check fails:** flat timing across the hierarchy misses setup by
+`mouhoun_sq` (29), and `--record` renewed runs/signoff.csv. **One project check
+fails**, and signoff/pending lists it: flat timing across the hierarchy misses setup by
 9.1 ps at SS on one path from the top into tile 7, so the make ended with
 `signoff: failed: check-flat`, and release 1.2.1 is not clean (section Open items).
 Every other project check passed.
@@ -43,7 +43,7 @@ folder; what each changed and measured is in doc/release_notes.rst.
 
 | target | limit | measured, release 1.2.1 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed), nothing pending | `signoff run --record` at each level |
+| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed); pending: check-flat (flat timing -9.1 ps at SS, 1,239 tile input pins above 320 ps) | `signoff run --record` at each level |
 | core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +24.7 ps, hold +7.8 ps (FF, func and shift) | sign-off slack |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
@@ -109,7 +109,9 @@ The project's own checks, each with a bad-input target that must fail:
 
 ## Open items
 
-signoff/pending is empty: both levels sign off and no item is waived. What remains:
+signoff/pending lists one item: check-flat, flat timing -9.1 ps at SS in func into
+tile 7 and 1,239 tile input pins above 320 ps. Both levels' sign-off runs pass, and
+no item is waived. What remains:
 
 - Flat timing fails at SS in func by 9.1 ps, on the path from
   `u_store_control/s1_slot[0][4]` through the top's buffer `place7364` to tile 7's

@@ -94,6 +94,13 @@ link to a cache folder. The physical stages run at a fixed eight threads
 (`FLOW_THREADS`) and the checks at four. The top's detailed route takes about 25 GB,
 so two top builds on one machine of 48 GB must not route at the same time.
 
+Release 1.1's functional ECO on release 1.0.1's routed top is kept in
+eco/release_1.1/, each file at its own path below that folder (eco/,
+flow/mouhoun_sq_eco/, designs/ and signoff/, as they stood). No make target and no
+CI step reads it: it runs at commit 70648ac, where those files stand at their own
+paths and `make signoff` builds and signs off its level, `mouhoun_sq_eco`. No later
+layout has needed an ECO or metal change of its own beyond the flow's ECO stage.
+
 The project's own checks, each with a bad-input target that must fail:
 
 | check | target | bad input |

@@ -183,7 +183,7 @@ tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sq_tile_$(corner).lib
 
 .PRECIOUS: $(TILE)/hash/views_%
 $(TILE)/hash/views_%: FORCE $(TILE)/final.odb
-	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef flow/common/views.tcl flow/common/early_view.tcl \
+	@$(STAGE_HASH) $@ $(TILE)/final.odb $(TILE)/final.spef flow/common/views.tcl flow/common/view_limits.tcl flow/common/early_view.tcl \
 	  $(TILE_STAGE_TCL) "CORNER=$*"
 
 $(TILE_VIEWS)/sq_tile_views.sdc: $(TILE_FLOW)/sq_tile_func.sdc

@@ -27,8 +27,19 @@ set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
-  $views/${level}_$corner.lib
+
+# Each input's setup constraint at the slew limit and its hold constraint at a
+# sharp edge, with the limits on the pins (view_limits.tcl). The limit is the
+# specification's slew limit, the kit's default_max_transition.
+set slew_limit 320
+set data_inputs [all_inputs -no_clocks]
+set sharp_model $views/${level}_${corner}_sharp.tmp
+set limit_model $views/${level}_${corner}_limit.tmp
+set_input_transition 0 $data_inputs
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $sharp_model
+set_input_transition $slew_limit $data_inputs
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $limit_model
+source flow/common/view_limits.tcl
 if {[info exists write_early_view] && $write_early_view} {
   source flow/common/early_view.tcl
 }

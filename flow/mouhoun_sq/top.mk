@@ -119,7 +119,7 @@ top-views: $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/mouhoun_sq_$(corner).li
 
 .PRECIOUS: $(TOP)/hash/views_%
 $(TOP)/hash/views_%: FORCE $(TOP)/final.odb
-	@$(STAGE_HASH) $@ $(TOP)/final.odb $(TOP)/final.spef flow/common/views.tcl $(TOP_STAGE_TCL) "CORNER=$*"
+	@$(STAGE_HASH) $@ $(TOP)/final.odb $(TOP)/final.spef flow/common/views.tcl flow/common/view_limits.tcl $(TOP_STAGE_TCL) "CORNER=$*"
 
 $(TOP_VIEWS)/mouhoun_sq_views.sdc: $(TOP_FLOW)/mouhoun_sq_func.sdc
 	@mkdir -p $(@D)

@@ -15,6 +15,8 @@ FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/$$corner.spef
 FLAT_SDC          ?= flow/mouhoun_sq/mouhoun_sq.sdc
 FLAT_TIMEOUT      ?= 3600
 FLAT_RUNS          = SS_func SS_shift FF_func FF_shift
+# The specification's slew limit, held at every tile input pin
+FLAT_SLEW_LIMIT    = 320
 
 # $(1) is the run's log, $(2) its corner, $(3) its mode and $(4) any settings
 # that replace the above. The SPEF paths may name the corner as $$corner.
@@ -22,6 +24,7 @@ define FLAT_RUN
 	@mkdir -p $(dir $(1))
 	corner=$(2); \
 	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_REPORTS=$(basename $(1)) FLAT_SDC=$(FLAT_SDC) FLAT_TILES=$(TILE_COPIES) \
+	FLAT_SLEW_LIMIT=$(FLAT_SLEW_LIMIT) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(4) \
 	timeout $(FLAT_TIMEOUT) sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(1) 2>&1; \
@@ -35,8 +38,9 @@ check-flat: $(foreach run,$(FLAT_RUNS),$(FLAT)/run/$(run).log)
 	tclsh scripts/flat_summary.tcl $^ --levels $(FLAT_TILE_RUN)/report.json $(FLAT_TOP_RUN)/report.json \
 	  2>&1 | tee $(FLAT)/summary.log
 
-# The check must fail on a missing tile SPEF, and on the tile's SPEF read as
-# the top's, where the top's nets find no parasitics.
+# The check must fail on a missing tile SPEF, on the tile's SPEF read as the
+# top's, where the top's nets find no parasitics, and on a tile input pin whose
+# cells inside the copy see a 600 ps edge.
 check-flat-bad:
 	$(call FLAT_RUN,$(FLAT)/bad/missing.log,SS,func,FLAT_TILE_SPEF=$(FLAT)/bad/missing.spef)
 	! tclsh scripts/flat_summary.tcl $(FLAT)/bad/missing.log > $(FLAT)/bad/missing.summary
@@ -44,7 +48,11 @@ check-flat-bad:
 	$(call FLAT_RUN,$(FLAT)/bad/wrong_design.log,SS,func,FLAT_TOP_SPEF=$(FLAT_TILE_SPEF))
 	! tclsh scripts/flat_summary.tcl $(FLAT)/bad/wrong_design.log > $(FLAT)/bad/wrong_design.summary
 	grep -q "unannotated drivers: top [1-9]" $(FLAT)/bad/wrong_design.summary
-	@echo "check-flat-bad: both bad inputs failed as expected"
+	$(call FLAT_RUN,$(FLAT)/bad/slow_pin.log,SS,func,FLAT_TAMPER=tests/cases/flat_tile_pin_slow.tcl)
+	! tclsh scripts/flat_summary.tcl $(FLAT)/bad/slow_pin.log > $(FLAT)/bad/slow_pin.summary
+	grep -q "FAIL [0-9]* tile input pins above $(FLAT_SLEW_LIMIT) ps" $(FLAT)/bad/slow_pin.summary
+	grep -q "^ *600.0 g_segment\[0\].u_tile/wr_valid\[0\]$$" $(FLAT)/bad/slow_pin/tile_pin_slew.rpt
+	@echo "check-flat-bad: the three bad inputs failed as expected"
 
 # STATIC IR DROP PER TILE INSTANCE
 # The top's drop at each copy's pins and inside its outline plus the tile's own,

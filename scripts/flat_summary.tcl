@@ -31,7 +31,7 @@ foreach log $logs {
   set verdict ""
   set status ""
   foreach line $lines {
-    if {[regexp {^flat \S+ \S+ (setup|crossing|register|port) } $line] || [regexp {^flat \S+ \S+: FAIL .} $line]} {
+    if {[regexp {^flat \S+ \S+ (setup|crossing|register|port|tile|electrical) } $line] || [regexp {^flat \S+ \S+: FAIL .} $line]} {
       puts $line
     }
     regexp {^flat \S+ \S+: (PASS|FAIL)$} $line -> verdict

@@ -247,6 +247,13 @@ foreach clock [all_clocks] {
   }
 }
 
+# A bad input for the check: FLAT_TAMPER names a script that changes the
+# design after its constraints are read.
+if {[info exists ::env(FLAT_TAMPER)] && $::env(FLAT_TAMPER) ne ""} {
+  puts "$run: tampered by $::env(FLAT_TAMPER)"
+  source $::env(FLAT_TAMPER)
+}
+
 # SLACK
 set scene [sta::find_scene $corner]
 set figures {}
@@ -300,6 +307,71 @@ foreach {check side} {setup max hold min} {
     -format full_clock_expanded -digits 1 > $reports/crossing_in_$check.rpt
   report_checks -through $boundary_out -path_delay $side -group_path_count 5 -sort_by_slack \
     -format full_clock_expanded -digits 1 > $reports/crossing_out_$check.rpt
+}
+
+# SLEW AT THE TILE PINS
+# A tile's view holds its pins to the slew limit, and the level above repairs
+# to it, but neither level's sign-off times a tile's own cells behind its
+# input pins. Here each input pin of each copy is read at the cells that it
+# drives inside the copy: the net inside has the pin's name below the copy.
+set slew_limit $::env(FLAT_SLEW_LIMIT)
+set tile_pins 0
+set over {}
+set worst_slew 0.0
+set worst_pin ""
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    set inner [get_nets -quiet "$name/[get_name $pin]"]
+    if {![llength $inner]} {
+      problem "no net inside the copy for [get_full_name $pin]"
+      continue
+    }
+    set slew 0.0
+    set loads 0
+    foreach load [get_pins -of_objects $inner -filter "direction == input"] {
+      if {[$load is_hierarchical]} continue
+      incr loads
+      foreach side {rise fall} {
+        set slew [expr {max($slew, [get_property $load slew_max_$side])}]
+      }
+    }
+    if {!$loads} continue
+    incr tile_pins
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_limit} {
+      lappend over [list $slew [get_full_name $pin]]
+    }
+  }
+}
+set over [lsort -real -decreasing -index 0 $over]
+set channel [open $reports/tile_pin_slew.rpt w]
+puts $channel "tile input pins above $slew_limit ps at their loads inside the copy, slowest first"
+foreach item $over {
+  puts $channel [format "%8.1f %s" {*}$item]
+}
+close $channel
+puts [format "%s tile input pins %d, %d above %s ps, worst %.1f at %s" $run $tile_pins [llength $over] \
+  $slew_limit $worst_slew $worst_pin]
+if {!$tile_pins} {
+  problem "no tile input pin drives a cell inside its copy"
+}
+if {[llength $over]} {
+  problem [format "%d tile input pins above %s ps, worst %.1f at %s (see %s/tile_pin_slew.rpt)" \
+    [llength $over] $slew_limit $worst_slew $worst_pin $reports]
+}
+
+# ELECTRICAL LIMITS OVER THE FLAT DESIGN
+# Every cell pin of both levels against the kit's slew and capacitance limits.
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
+puts "$run electrical slew violations $slew_violations capacitance violations $capacitance_violations"
+if {$slew_violations || $capacitance_violations} {
+  problem "$slew_violations slew and $capacitance_violations capacitance violations (see $reports/electrical.rpt)"
 }
 
 # SUMMARY

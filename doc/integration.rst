@@ -172,7 +172,10 @@ which sets the port budgets against the mean clock arrival at the registers, so 
 file must be present where the constraints are read.
 
 The timing views are written from the flow's own extraction of the same final
-databases, with the kit's one set of extraction rules. The timing and IR drop reports
+databases, with the kit's one set of extraction rules. Each input's setup constraint
+holds for any edge up to 320 ps and its hold constraint for any edge down to a sharp
+one. Every pin carries ``max_transition`` 320 ps and each output ``max_capacitance``:
+the level that places the block must drive and load its pins within them. The timing and IR drop reports
 are not part of the set. They stay with each level's sign-off run in
 ``build/signoff/LEVEL``.
 

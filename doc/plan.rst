@@ -309,6 +309,23 @@ within the same 0.80 ns, with more wire than the picks and fewer logic levels. T
 budgets are checked at each level and, by a project script, on flat paths across the
 hierarchy.
 
+The tile is closed with each input driven by a ``BUFx4_ASAP7_75t_L``, a sharp edge,
+and each output loaded with 10 fF. Its timing views carry that boundary to the top:
+
+* each input's setup constraint is written at a 320 ps edge, the slew limit, and its
+  hold constraint at a sharp edge, so the top's timing of a tile input is bounded on
+  both sides for any edge within the limit;
+* every pin has ``max_transition`` 320 ps, and each output ``max_capacitance`` at the
+  largest load of its tables less the pin's own capacitance, which is the driver's
+  limit in the kit; the top's repair and sign-off's electrical check at the top hold
+  the tile pins to these.
+
+At SS the 320 ps edge costs a tile input 59 to 64 ps of setup against a sharp edge
+(TT 43 to 56 ps, FF 28 to 44 ps; the tile views of release-13). The views of the top
+are written the same way. The flat check reads the slew at every tile input pin at the
+cells it drives inside the copy, and every cell pin of both levels against the kit's
+limits.
+
 Split pick
 ~~~~~~~~~~
 

@@ -108,7 +108,7 @@ The project's own checks, each with a bad-input target that must fail:
 | floorplan, scan and spare targets (utilization, SLVT share, channels, keep-outs, pin sides, orientation, layers, chains, spare groups, ties, distance and places) | `targets-sq_tile`, `targets-mouhoun_sq` (and in CI) | a tile pin moved north (CI); `targets-spares-bad`, `targets-channel-bad` |
 | scan shift through every chain on the final netlists | `check-scan-sq_tile`, `check-scan-mouhoun_sq` | `check-scan-bad` |
 | four-state simulation, no control output unknown after reset | `check-fourstate` | `check-fourstate-bad` |
-| flat timing across the hierarchy, SS and FF, func and shift | `check-flat` | `check-flat-bad` |
+| flat timing across the hierarchy, SS and FF, func and shift, with the slew at every tile input pin (at the cells it drives inside the copy) and every cell pin's slew and capacitance against the kit's limits | `check-flat` | `check-flat-bad` (a missing tile SPEF, the tile's SPEF read as the top's, one tile pin's cells given a 600 ps edge) |
 | static drop per tile instance at 1.25 times the workload | `check-ir` | `check-ir-bad` |
 | the hand-off set | `check-handoff` | `check-handoff-bad` |
 | the pin map | `pin-map` | `pin-map-bad` |

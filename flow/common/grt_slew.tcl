@@ -54,13 +54,19 @@ proc repair_slew_on_route {congestion} {
     global_route -end_incremental -congestion_iterations 100 -congestion_report_file $congestion
     estimate_parasitics -global_routing
   }
-  # The drivers of what is left keep their footprint and pins, and so their
-  # routes, when swapped to SLVT.
-  if {[sta::max_slew_violation_count] > 0} {
-    swap_slew_drivers $::build/reports/7_grt.slew.rpt
-    estimate_parasitics -global_routing
-  }
   puts "after slew repair at [now]: slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# The drivers of what is left keep their footprint and pins, and so their
+# routes, when swapped to SLVT. This comes after the hold repair: an
+# incremental route started after a swap stopped with EST-0104 (inconsistent
+# parasitics state) on release-13's first top.
+proc swap_slew_on_route {} {
+  if {[sta::max_slew_violation_count] == 0} return
+  swap_slew_drivers $::build/reports/7_grt.slew.rpt
+  estimate_parasitics -global_routing
+  puts "after the swap at [now]: slew violations [sta::max_slew_violation_count],\
     capacitance violations [sta::max_capacitance_violation_count]"
 }
 
@@ -95,6 +101,7 @@ puts "global route, before the slew repair"
 report_corner_slack $corners
 repair_slew_on_route $congestion
 repair_hold_on_route $congestion
+swap_slew_on_route
 
 write_db $build/7_grt.odb
 

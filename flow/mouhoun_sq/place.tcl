@@ -60,6 +60,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "chain $port: [llength $order] flops"
 }
 
+# TIES BESIDE THEIR LOADS
+# Synthesis gives each constant one tie cell, so one TIEHI and one TIELO drive
+# the tiles' segment numbers, twelve pins each across the die. repair_design
+# leaves a tie's net as it is, and at SS such a net read 411 ps of slew at a
+# tile pin, over the pins' 320 ps limit. Each load gets a tie of its own.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # PORT BUFFERS AND DESIGN REPAIR
 # scan_en is released from its case analysis here, or neither command would
 # buffer the net that reaches every SE pin and clock gate test enable. The

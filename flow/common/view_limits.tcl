@@ -9,9 +9,9 @@
 # - hold constraints from the model written at a sharp input edge, so hold is
 #   bounded from below;
 # - max_transition at the slew limit on every pin, so the level above repairs
-#   and checks the pins, and on each output max_capacitance at the largest load
-#   of its own tables less the pin's capacitance inside, the driver's limit in
-#   the kit, so that level keeps the load within the tables.
+#   and checks the pins, and on each output with an arc max_capacitance at the
+#   largest load of its own tables less the pin's capacitance inside, the
+#   driver's limit in the kit, so that level keeps the load within the tables.
 # Source it in the views session with views, level, corner, slew_limit,
 # sharp_model and limit_model set. It writes the view, $views/${level}_$corner.lib.
 
@@ -111,6 +111,7 @@ if {[llength $groups]} {
 set text {}
 set pin ""
 set limited [dict create input 0 output 0]
+set untabled {}
 set line_number 0
 foreach line $joined {
   incr line_number
@@ -127,10 +128,10 @@ foreach line $joined {
   }
   set pin_direction [dict get $direction $pin]
   lappend text "${indent}max_transition : $slew_limit;"
-  if {$pin_direction eq "output"} {
-    if {![dict exists $table_top $pin]} {
-      view_limits_error "output $pin has no table"
-    }
+  if {$pin_direction eq "output" && ![dict exists $table_top $pin]} {
+    # An output with no arc has no tables, and so no load to hold it to.
+    lappend untabled $pin
+  } elseif {$pin_direction eq "output"} {
     set load [expr {[dict get $table_top $pin] - [dict get $pin_capacitance $pin]}]
     if {$load <= 0} {
       view_limits_error "output $pin has no load left within its tables"
@@ -164,4 +165,6 @@ foreach type {setup_rising hold_rising} {
   puts "view limits $level $corner: $type [llength $values] constraints $range from the sharp edge to $slew_limit ps"
 }
 puts "view limits $level $corner: max_transition $slew_limit ps on [dict get $limited input] inputs and\
-  [dict get $limited output] outputs, max_capacitance on the outputs"
+  [dict get $limited output] outputs, max_capacitance on [expr {[dict get $limited output] - [llength $untabled]}]\
+  outputs; [llength $untabled] outputs have no arc and no max_capacitance[expr {[llength $untabled] ?\
+  " (the first [lindex $untabled 0])" : ""}]"

@@ -174,10 +174,19 @@ file must be present where the constraints are read.
 The timing views are written from the flow's own extraction of the same final
 databases, with the kit's one set of extraction rules. Each input's setup constraint
 holds for any edge up to 320 ps and its hold constraint for any edge down to a sharp
-one. Every pin carries ``max_transition`` 320 ps and each output ``max_capacitance``:
-the level that places the block must drive and load its pins within them. The timing and IR drop reports
-are not part of the set. They stay with each level's sign-off run in
-``build/signoff/LEVEL``.
+one. Every pin carries ``max_transition`` 320 ps and each output with an arc
+``max_capacitance``: the level that places the block must drive and load its pins
+within them.
+
+The top's Liberty views carry no arc for any AXI4-Lite port (the 41 outputs and 66
+inputs of ``s_axi_*``): those ports are timed against ``axi_clk``, a clock generated
+at the AXI clock gate inside the top, which ``write_timing_model`` does not carry
+into the view. Their pins have ``max_transition`` and no ``max_capacitance``. A user
+times them with the top's SDC and its budgets against ``axi_clk`` (plan, section Port
+budgets), not with the views.
+
+The timing and IR drop reports are not part of the set. They stay with each level's
+sign-off run in ``build/signoff/LEVEL``.
 
 ``make check-handoff`` runs ``scripts/check_handoff.py`` on the set. It fails on a view
 that is missing or empty, and on one that is plainly another:

@@ -90,7 +90,8 @@ $(TILE)/5_place.odb: $(TILE)/hash/place | $(TILE)/logs
 # joined by +, and $(5) a script that adjusts the tree, if any. A later
 # session of a stage reads that stage's own output. $(6), if given, names
 # further modes whose constraints the ECO stage repairs, in the same sessions
-# after the flow's own.
+# after the flow's own, and $(7) a script that mends the ECO stage's database
+# at SS on its own extraction afterwards, if any.
 SESSIONS = input=$(4); for corners in $(1); do \
              CORNERS="$${corners//+/ }" STAGE_INPUT=$$input $(2) $(3) 2>&1 | tee -a $(6) || exit 1; \
              input=$(5); \
@@ -126,7 +127,7 @@ $(1)/7_route.odb: $(1)/hash/route | $(1)/logs
 # Each ECO session reads the parasitics of its own input.
 $(1)/hash/eco: FORCE $(1)/7_route.odb
 	@$$(STAGE_HASH) $$@ $(1)/7_route.odb flow/common/eco.tcl flow/common/legalize.tcl flow/common/extract.tcl $(3) "SESSIONS=$(4)" \
-	  $(if $(6),"ECO_MODES=$(6)")
+	  $(if $(6),"ECO_MODES=$(6)") $(7)
 
 $(1)/8_eco.odb: $(1)/hash/eco | $(1)/logs
 	rm -f $(1)/logs/8_eco.log
@@ -138,6 +139,8 @@ $(1)/8_eco.odb: $(1)/hash/eco | $(1)/logs
 	    input=$(1)/8_eco.odb; \
 	  done; \
 	done
+	$(if $(7),ODB=$(1)/8_eco.odb SPEF=$(1)/8_eco_input.spef $(2) flow/common/extract.tcl 2>&1 | tee -a $(1)/logs/8_eco.log)
+	$(if $(7),CORNERS=SS SPEF=$(1)/8_eco_input.spef $(2) $(7) 2>&1 | tee -a $(1)/logs/8_eco.log)
 
 $(1)/hash/final: FORCE $(1)/8_eco.odb
 	@$$(STAGE_HASH) $$@ $(1)/8_eco.odb flow/common/finish.tcl $(3) "SESSIONS=$(4)"

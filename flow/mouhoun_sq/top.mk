@@ -96,7 +96,7 @@ TOP_STAGE_TCL  = flow/common/analysis.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corn
 # The AXI clock is generated, so each repair session loads one corner:
 # setup and hold at SS, then hold at FF. The tree is adjusted for the port
 # registers before repair.
-$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL),SS FF,$(TOP_FLOW)/clock_skew.tcl,shift))
+$(eval $(call PHYSICAL_STAGES,$(TOP),$(TOP_STAGE),$(TOP_STAGE_TCL),SS FF,$(TOP_FLOW)/clock_skew.tcl,shift,$(TOP_FLOW)/eco_ports.tcl))
 
 $(TOP)/logs:
 	mkdir -p $@

@@ -71,15 +71,14 @@ insertion delay for the budgets to hold against its own registers:
 ======  ============  ==========  ==========
 Corner  Mean (ps)     Earliest    Latest
 ======  ============  ==========  ==========
-SS      595.7         546.6       690.0
-TT      442.0         405.9       511.1
-FF      355.3         326.4       411.2
+SS      584.0         525.1       691.8
+TT      434.3         392.0       507.8
+FF      349.8         315.4       403.3
 ======  ============  ==========  ==========
 
-The figures are the routed top's in release-12 (release 1.2.1), from ``clk`` to the
+The figures are the routed top's in release-13 (release 1.2.2), from ``clk`` to the
 clock pins of its 3,552 own clocked registers, with the flow's extraction, one
-corner a session (``make insertion-delay``). Release 1.2's top (release-11) read
-572.6, 425.0 and 341.7 ps.
+corner a session (``make insertion-delay``).
 
 Resets
 ------
@@ -112,8 +111,8 @@ Chains         Flops                        Length        At scan_out
 73             the top's own, east end      359           inverted
 =============  ===========================  ============  ===========
 
-The lengths and the inversion at ``scan_out`` are those of release-12's final
-netlists (release 1.2.1), where every chain shifted in simulation. The spare flops
+The lengths and the inversion at ``scan_out`` are those of release-13's final
+netlists (release 1.2.2), where every chain shifted in simulation. The spare flops
 (24 in each tile, 72 in the top) are on no chain.
 
 Pins
@@ -131,8 +130,8 @@ VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power lay
 are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
 straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
 those points, so the package and bump drop are the chip's. The grid is sized for
-12 mA a bump at 1.25 times the peak workload. Release-12's sign-off (release 1.2.1)
-gives 69.31 mW at TT in the workload (each tile 6.23 mW), which is 8.3 mA a VDD bump
+12 mA a bump at 1.25 times the peak workload. Release-13's sign-off (release 1.2.2)
+gives 69.40 mW at TT in the workload (each tile 6.23 mW), which is 8.3 mA a VDD bump
 at 0.7 V and 10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
 
 Hand-off views
@@ -219,13 +218,13 @@ final databases.
 Known limits
 ------------
 
-* The top's hold margin is +7.8 ps in both modes at release 1.2.1 (+8.7 ps at release
-  1.2), and the tile's +5.3 ps at FF, inside the constraints' 8 ps of hold
+* The top's hold margin is +7.3 ps (SS, shift) and +8.0 ps (FF, both modes) at
+  release 1.2.2, and the tile's +5.3 ps at FF, inside the constraints' 8 ps of hold
   uncertainty, so the chip's clock must arrive with the insertion delay above and
   its own skew to the block's port registers kept within the budgets.
 * ``scan_en`` is held at 0 in ``func`` timing. Shift is signed off at 100 MHz only.
 * The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
   so they need that file where they are read.
 * The kit has one set of extraction rules, so the SPEF files of the three corners
-  carry the same parasitics (145.9 pF of wire on the top at each in release 1.2.1).
+  carry the same parasitics (141.7 pF of wire on the top at each in release 1.2.2).
 

@@ -6,18 +6,18 @@ mouhoun_sq,bench_searches_per_cycle,3
 mouhoun_sq,bench_store_writes_per_cycle,1
 mouhoun_sq,bench_workload_end_ns,1976.1
 mouhoun_sq,bench_workload_start_ns,212.1
-mouhoun_sq,cell_area_um2,3971.07
+mouhoun_sq,cell_area_um2,4071.49
 mouhoun_sq,core_area_um2,71968.7
 mouhoun_sq,die_area_um2,72600
 mouhoun_sq,excepted_endpoints,0
 mouhoun_sq,exceptions,1
-mouhoun_sq,hold_slack_ns,0.007786
+mouhoun_sq,hold_slack_ns,0.007289
 mouhoun_sq,period_ns,1.176
-mouhoun_sq,power_mw,69.3125
-mouhoun_sq,setup_slack_ns,0.024705
+mouhoun_sq,power_mw,69.4035
+mouhoun_sq,setup_slack_ns,0.019309
 mouhoun_sq,synth_cells,19922
 mouhoun_sq,timed_endpoints,26828
-mouhoun_sq,wire_length_um,791655
+mouhoun_sq,wire_length_um,774684
 mouhoun_sq_eco,bench_cycles,2100
 mouhoun_sq_eco,bench_drains_per_cycle,1
 mouhoun_sq_eco,bench_load_latency_max,5

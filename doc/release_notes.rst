@@ -5,10 +5,33 @@ Each release below names its commit, the run that signed it off and its record i
 runs/. Every earlier release builds from its own commit with ``make signoff`` in a
 fresh clone and an empty build folder.
 
+Release 1.2.2
+-------------
+
+* Commit and run in the README; record runs/release_13.rst.
+* The timing views hold the tile boundary: each input's setup constraint is written
+  at a 320 ps edge and its hold constraint at a sharp edge, and every pin has
+  ``max_transition`` 320 ps and each output with an arc ``max_capacitance``. The
+  top's repair and sign-off's electrical check now hold the tile pins to the slew
+  limit.
+* The top's placement gives each load of a tie cell a tie of its own; its global
+  route stage swaps slew drivers to SLVT only after its hold repair; its ECO stage
+  buffers at its pin any input port whose net still holds a pin over the limit.
+* ``check-flat`` reads every tile input pin's slew at the cells it drives and every
+  cell pin of the flat design against the kit's limits, with a new bad input.
+* The tile's layout has release 1.2.1's figures; the top has a new layout. Both
+  levels sign off and every project check passes, flat timing included (register
+  setup +9.1 ps at SS, paths across tile pins +75.5 ps). The top's setup margin is
+  +19.3 ps and its worst slew 301.9 ps.
+* The interface specification gives the outcome of a read of ``ERROR`` or
+  ``PROTOCOL_ERRORS`` at the first ``axi_clk`` edge after a clearing write.
+* Release 1.1's ECO scripts and patches are kept in eco/release_1.1/, outside the
+  build; they run at 70648ac.
+
 Release 1.2.1
 -------------
 
-* Commit and run in the README; record runs/release_12.rst.
+* Commit 571f160, run release-12 (runs/release_12.rst).
 * The locked planned cells are the requirements' figures, 22,000 for the tile and
   14,000 for the top's own, so sign-off's size check allows 33,000 and 21,000
   synthesized cells.

@@ -9,60 +9,65 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed top (440 x 165 um) of release-12 (release 1.2.1), with the
+The picture is the routed top (440 x 165 um) of release-13 (release 1.2.2), with the
 eight tiles in two rows, the spine between them and the port-buffer rows along the
 north and south die edges; the routed tile of the same run is in
 runs/sq_tile_routed.png.
 
-## Release 1.2.1
+## Release 1.2.2
 
-**Release 1.2.1 is commit 571f160.** It is release 1.2 (5086fed, the base with the
-per-port forwarding disable in the RTL and spare cells at both levels) held to two
-checks that had been weaker than the requirements:
+**Release 1.2.2 is commit 2c2665d.** It is release 1.2.1 (571f160) with the slew
+limit held at the tile pins. The RTL, constraints and locked limits are release
+1.2.1's.
 
-- the locked planned cells are the requirements' figures (22,000 a tile, 14,000 of
-  the top's own), so sign-off's size check allows 33,000 and 21,000 synthesized
-  cells; the top's synthesis now leaves out the buffers that ABC adds for its own load
-  model and that the floorplan always removed, which brings the top from 21,282 to
-  19,922 cells with the same RTL;
-- the top's channel rule judges the widest channel between neighbouring tiles and at
-  the die edges, and fails on a bad input with one channel widened.
+- The timing views give each input's setup constraint at a 320 ps edge and its hold
+  constraint at a sharp edge, with `max_transition` 320 ps on every pin and
+  `max_capacitance` on each output with an arc, so the top's repair and sign-off's
+  electrical check hold the tile pins to the limit (flow/common/view_limits.tcl;
+  plan, section Tile port budgets).
+- The top's placement gives each load of a tie cell a tie of its own, and its ECO stage
+  buffers at its pin any input port whose net still holds a pin over the slew limit
+  on the extracted route (flow/mouhoun_sq/eco_ports.tcl).
+- `check-flat` reads the slew at every tile input pin at the cells it drives inside
+  the copy and every cell pin of the flat design against the kit's limits, and
+  fails on a bad input with one tile pin's cells given a 600 ps edge.
 
-Both levels were implemented again from synthesis. One `make signoff
-FLOW_THREADS=8 THREADS=4` with an empty build folder (release-12,
-runs/release_12.rst) gave SIGNOFF PASS at `sq_tile` (27 checks passed) and at
-`mouhoun_sq` (29), and `--record` renewed runs/signoff.csv. **One project check
-fails**, and signoff/pending lists it: flat timing across the hierarchy misses setup by
-9.1 ps at SS on one path from the top into tile 7, so the make ended with
-`signoff: failed: check-flat`, and release 1.2.1 is not clean (section Open items).
-Every other project check passed.
+The tile's layout came out with release 1.2.1's figures and the top has a new
+layout (release-13, runs/release_13.rst). Both levels signed off: SIGNOFF PASS at
+`sq_tile` (27 checks passed) and at `mouhoun_sq` (29), `--record` renewed
+runs/signoff.csv, and every project check passed, flat timing included.
+signoff/pending is empty. The run was not one `make signoff`: it was stopped in the
+top's sign-off to add the ECO stage's port step, which was run once by hand with the
+recipe's commands, and the finish, views, sign-offs and checks then ran by their
+own make targets (runs/release_13.rst).
 
-Earlier releases (1.0 at 93abad0, 1.0.1 at 34d8f07, 1.1 at 70648ac, 1.2 at 5086fed)
+Earlier releases (1.0 at 93abad0, 1.0.1 at 34d8f07, 1.1 at 70648ac, 1.2 at 5086fed,
+1.2.1 at 571f160)
 build from their own commits with `make signoff` in a fresh clone and an empty build
 folder; what each changed and measured is in doc/release_notes.rst.
 
-| target | limit | measured, release 1.2.1 | source |
+| target | limit | measured, release 1.2.2 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed); pending: check-flat (flat timing -9.1 ps at SS, 1,239 tile input pins above 320 ps) | `signoff run --record` at each level |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +24.7 ps, hold +7.8 ps (FF, func and shift) | sign-off slack |
+| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed), nothing pending | `signoff run --record` at each level |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +19.3 ps, hold +7.3 ps (SS, shift) and +8.0 ps (FF) | sign-off slack |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
 | load latency | at most 5 cycles | 5, checked for every load in every run, RTL and netlists | sign-off bench and gatesim |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off mutants |
-| size | about 190,000 placed cells | over the estimate: 228,946 placed cells over both levels with spares (8 x 24,839 + 30,234), 226,174 without (8 x 24,587 + 29,478), 19% over without spares; the top's own placed cells are 2.1 times its planned 14,000. Synthesized: tile 22,399 (1.02 times its planned 22,000), top 19,922 of its own (1.42 times 14,000; 21,282 with ABC's buffers), both within sign-off's 1.5 times | sign-off size, final databases |
-| placed cells | for the record | tile 24,587 without spares, 24,839 with; top 29,478 of its own without spares, 30,234 with | final databases, without taps and fill |
+| size | about 190,000 placed cells | over the estimate: 230,095 placed cells over both levels with spares (8 x 24,839 + 31,383), 227,323 without (8 x 24,587 + 30,627), 20% over without spares; the top's own placed cells are 2.2 times its planned 14,000. Synthesized: tile 22,399 (1.02 times its planned 22,000), top 19,922 of its own (1.42 times 14,000; 21,282 with ABC's buffers), both within sign-off's 1.5 times | sign-off size, final databases |
+| placed cells | for the record | tile 24,587 without spares, 24,839 with; top 30,627 of its own without spares, 31,383 with | final databases, without taps and fill |
 | starting utilization | 52% in the tiles | 52.0% at floorplan (106.70 x 54.00 um outline, 5,762 um²) | targets-sq_tile |
-| spare cells | about 1% of the tile's cells and 2 to 3% of the top's own; every register within 25 um of a group; none in a channel or strip | tile 12 groups, 252 cells (1.0%), farthest register 18.1 um; top 36 groups, 756 cells (2.6% of its own), farthest spine register 21.2 um; none outside the core or spine, every spare where placement put it | targets-sq_tile, targets-mouhoun_sq |
+| spare cells | about 1% of the tile's cells and 2 to 3% of the top's own; every register within 25 um of a group; none in a channel or strip | tile 12 groups, 252 cells (1.0%), farthest register 18.1 um; top 36 groups, 756 cells (2.5% of its own), farthest spine register 22.9 um; none outside the core or spine, every spare where placement put it | targets-sq_tile, targets-mouhoun_sq |
 | channels | at most 12 um | widest 3.46 um, of the ten gaps between neighbouring tiles and at the die's west and east edges (narrowest 1.52 um) | targets-mouhoun_sq |
-| clock slew | 60 ps at TT | tile 37.0 ps, top 41.1 ps | sign-off clocks |
-| port registers | within 5% of the period of the mean arrival | tile 32.2 ps, top 21.7 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
-| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps, top 317.8 ps (FF); 0 cell pins over. Not held: the top drives 1,239 tile input pins above 320 ps at SS, worst 973 ps (Open items) | sign-off electrical; OpenSTA on the top's final database |
-| power | 40 to 80 mW planned at TT | 69.31 mW in the workload at TT (each tile 6.23 mW) | sign-off power |
+| clock slew | 60 ps at TT | tile 37.0 ps, top 37.1 ps | sign-off clocks |
+| port registers | within 5% of the period of the mean arrival | tile 32.2 ps, top 29.3 ps at SS (limit 58.8 ps), 0 over | sign-off clocks |
+| slew and capacitance | 320 ps, 23.04 fF | tile worst 315.2 ps; top 301.9 ps (SS), the tile pins included; 0 pins over. Flat design: 0 pins over, tile input pins worst 279.1 ps at SS | sign-off electrical; check-flat |
+| power | 40 to 80 mW planned at TT | 69.40 mW in the workload at TT (each tile 6.23 mW) | sign-off power |
 | static IR drop, own share | tile 0.4%, top 2.0% | tile 0.284% (VDD), top 1.04% (VDD) | sign-off ir |
 | IR drop per tile instance | 3% at 1.25 times the workload | worst 1.66% (VDD, segments 2 and 4), 0.91% on VSS; all eight instances pass on both rails | check-ir |
-| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | **fails at SS in func**: register setup -9.1 ps from `u_store_control/s1_slot[0][4]` to tile 7's `wr_valid_q[0]`; port setup +20.9 ps; the other three runs pass, register hold +4.9 ps and port hold +9.1 ps at FF | check-flat |
-| SLVT share | at most 35% per level | tile 16.1% of 24,803 cells, top 19.5% of 30,123, routed | targets |
+| flat timing across the hierarchy | no negative slack at SS and FF, func and shift | all four runs pass: register setup +9.1 ps and port setup +19.4 ps at SS, paths across tile pins +75.5 ps; register hold +5.2 ps and port hold +8.1 ps | check-flat |
+| SLVT share | at most 35% per level | tile 16.1% of 24,803 cells, top 18.9% of 31,248, routed | targets |
 | scan chains | at most 400 flops | tile 8 chains, longest 336; top 10 of its own, longest 367; all 74 shift through the final netlists | targets and check-scan |
 | DRC and LVS | no class of error beyond a stock block's | clean at both levels | sign-off drc, lvs |
 
@@ -116,23 +121,18 @@ The project's own checks, each with a bad-input target that must fail:
 
 ## Open items
 
-signoff/pending lists one item: check-flat, flat timing -9.1 ps at SS in func into
-tile 7 and 1,239 tile input pins above 320 ps. Both levels' sign-off runs pass, and
-no item is waived. What remains:
+signoff/pending is empty: both levels sign off and no item is waived. What remains:
 
-- Flat timing fails at SS in func by 9.1 ps, on the path from
-  `u_store_control/s1_slot[0][4]` through the top's buffer `place7364` to tile 7's
-  `wr_valid[0]` and its register `wr_valid_q[0]`. The top's own timing, with the
-  tile's view, reads +84.4 ps on that path, 93.5 ps more than flat timing. The wire
-  from `place7364` reaches the tile pin with a slew of 515.9 ps, and the tile's input
-  buffers are much slower at that slew than its view allows. The cause is wider: at
-  the top's final database, with the flow's extraction at SS, 1,239 tile input pins
-  see more than 320 ps of slew (the worst 973 ps, at tile 7's `ld_valid[0]`). Neither the flow's repair nor
-  sign-off's electrical check holds a limit at the tiles' pins, since the tile's
-  views give none. The fix is a slew limit at the tile pins for the top's repair
-  from placement on, and a new top layout; it was not made. A trial on release-12's
-  placement with a design-wide 320 ps limit added 940 buffers and left 19 pins above
-  it (runs/release_12.rst). Earlier releases were not measured for these slews.
+- The run that made release 1.2.2 was not one `make signoff` (runs/release_13.rst):
+  the ECO stage's port step was run by hand on the stage's database, and the stage's
+  sessions were not run again once its recipe had changed. No second build of
+  release 1.2.2 was made.
+- The top's Liberty views carry no arc for the AXI4-Lite ports, which are timed
+  against `axi_clk`, a clock generated inside the top (integration notes, section
+  Hand-off views). A user times them with the top's SDC.
+- The views give each input's setup constraint at the 320 ps limit whatever the
+  edge that drives it, so the top's own timing of a tile input is pessimistic by up
+  to 59 to 64 ps at SS where it drives a sharp edge.
 - The spare gates and ties are dont_touch from placement on, and `global_connect`
   skips such cells (ODB-0383), so their supply pins are open from the placement
   stage to the ECO stage and are joined only in the finish stage, which stops on any
@@ -153,15 +153,12 @@ no item is waived. What remains:
   Two top-level mutants survive, as in release 1.0.1: bit 23 of the FLUSHES counter,
   which no bench run of the allowed length reaches, and a window compare in the first
   tile that its tied segment number makes constant (doc/plan.rst, section Mutants).
-- Repeatability: release-12's tile, built on a new machine, gave release-11's figures
-  in every tile row of runs/signoff.csv. A second build of the top at 571f160 in
-  another folder (release-12b, from release-12's tile views) was the same as
-  release-12 at every stage from synthesis to placement; it went no further. `optimize_mirroring`
+- Repeatability: release-13's tile, built again from its global route stage, gave
+  release 1.2.1's figures in every tile row of runs/signoff.csv. `optimize_mirroring`
   still orders its work by memory address, so another OpenROAD build or allocator
   could differ.
-- The top's new placement left less margin than release 1.2's: setup +24.7 ps at SS
-  (release 1.2: +43.1 ps), and a worst slew of 317.8 ps at FF against the 320 ps
-  limit (release 1.2: 302.1 ps), on one pin in the store control.
+- The top's setup margin is +19.3 ps at SS (release 1.2: +43.1 ps); the worst path is
+  from the input port `st1_index[1]` through its ECO buffer.
 - Most north and south port wires reach the spine through the 3 um channels between
   tiles rather than over them on M7, so the channels carry the store-write and scan
   buses.

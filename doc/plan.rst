@@ -1011,5 +1011,34 @@ widest channel                      --                  3.46 um
 Flat timing fails at SS in func: a path from the store control into tile 7 misses
 setup by 9.1 ps, where the top's own timing with the tile's view reads +84.4 ps. The
 top drives that tile pin with a slew of 515.9 ps, and 1,239 tile input pins lie above
-320 ps, because no limit holds the top's repair at the tiles' pins. The next top
-layout needs that limit (runs/release_12.rst).
+320 ps, because no limit holds the top's repair at the tiles' pins
+(runs/release_12.rst). Release 1.2.2 sets that limit.
+
+Release 1.2.2: the slew limit at the tile pins
+----------------------------------------------
+
+The tile's views carry its boundary (section Tile port budgets), the top's placement
+gives each load of a tie cell a tie of its own, and the top's ECO stage buffers at its
+pin an input port whose net still holds a pin over the slew limit. The flat check
+reads every tile input pin's slew. The RTL, constraints and locked limits are release
+1.2.1's; the top is implemented again from its floorplan.
+
+Results of release 1.2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release-13 (runs/release_13.rst). The tile came out with release 1.2.1's figures.
+
+==================================  ==================  ==================
+Figure                              sq_tile             mouhoun_sq
+==================================  ==================  ==================
+sign-off                            SIGNOFF PASS        SIGNOFF PASS
+synthesized cells (limit)           22,399 (33,000)     19,922 (21,000)
+placed cells without, with spares   24,587, 24,839      30,627, 31,383
+setup WNS at SS                     +9.1 ps             +19.3 ps
+hold WNS, func and shift            +5.3 ps (FF)        +7.3 ps (SS, shift)
+worst slew                          315.2 ps            301.9 ps (SS)
+widest channel                      --                  3.46 um
+==================================  ==================  ==================
+
+Flat timing passes in all four runs: paths across tile pins read +75.5 ps at SS, and
+the slowest tile input pin 279.1 ps.

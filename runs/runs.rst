@@ -87,4 +87,8 @@ release-13  sq_tile         sign-off     +9.1      0         +5.3      --       
 release-13  mouhoun_sq      global rt.   +9.7      0         +12.0 FF  0         --     --           release_13
 release-13  mouhoun_sq      ECO          +35.6     0         --        --        0      --           release_13
 release-13  mouhoun_sq      sign-off     +19.3     0         +7.3      --        pass   4,071        release_13
+release-14  sq_tile         sign-off     +9.1      0         +5.3      --        pass   3,347        release_14
+release-14  mouhoun_sq      global rt.   +9.7      0         +12.0 FF  0         --     --           release_14
+release-14  mouhoun_sq      ECO          +35.6     0         --        --        0      --           release_14
+release-14  mouhoun_sq      sign-off     +19.3     0         +7.3      --        pass   4,071        release_14
 ==========  ==============  ===========  ========  ========  ========  ========  =====  ===========  ===============

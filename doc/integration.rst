@@ -76,7 +76,7 @@ TT      434.3         392.0       507.8
 FF      349.8         315.4       403.3
 ======  ============  ==========  ==========
 
-The figures are the routed top's in release-13 (release 1.2.2), from ``clk`` to the
+The figures are the routed top's in release-14 (release 1.2.2), from ``clk`` to the
 clock pins of its 3,552 own clocked registers, with the flow's extraction, one
 corner a session (``make insertion-delay``).
 
@@ -111,7 +111,7 @@ Chains         Flops                        Length        At scan_out
 73             the top's own, east end      359           inverted
 =============  ===========================  ============  ===========
 
-The lengths and the inversion at ``scan_out`` are those of release-13's final
+The lengths and the inversion at ``scan_out`` are those of release-14's final
 netlists (release 1.2.2), where every chain shifted in simulation. The spare flops
 (24 in each tile, 72 in the top) are on no chain.
 
@@ -130,7 +130,7 @@ VDD where i + j is even and VSS elsewhere, 12 of each. The block's top power lay
 are M8 and M9, and its M9 straps run under every bump, so each bump pad lands on M9
 straps of its own rail. The block's drop limit of 3% is met with the supply ideal at
 those points, so the package and bump drop are the chip's. The grid is sized for
-12 mA a bump at 1.25 times the peak workload. Release-13's sign-off (release 1.2.2)
+12 mA a bump at 1.25 times the peak workload. Release-14's sign-off (release 1.2.2)
 gives 69.40 mW at TT in the workload (each tile 6.23 mW), which is 8.3 mA a VDD bump
 at 0.7 V and 10.3 mA at 1.25 times. The chip must route no signal over the block on M8 or M9.
 

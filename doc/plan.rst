@@ -321,7 +321,7 @@ and each output loaded with 10 fF. Its timing views carry that boundary to the t
   the tile pins to these.
 
 At SS the 320 ps edge costs a tile input 59 to 64 ps of setup against a sharp edge
-(TT 43 to 56 ps, FF 28 to 44 ps; the tile views of release-13). The views of the top
+(TT 43 to 56 ps, FF 28 to 44 ps; the tile views of release-14). The views of the top
 are written the same way. The flat check reads the slew at every tile input pin at the
 cells it drives inside the copy, and every cell pin of both levels against the kit's
 limits.
@@ -1026,7 +1026,8 @@ reads every tile input pin's slew. The RTL, constraints and locked limits are re
 Results of release 1.2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release-13 (runs/release_13.rst). The tile came out with release 1.2.1's figures.
+Release-14 (runs/release_14.rst), one ``make signoff`` in a fresh clone with an empty
+build folder. The tile came out with release 1.2.1's figures.
 
 ==================================  ==================  ==================
 Figure                              sq_tile             mouhoun_sq

@@ -8,7 +8,8 @@ fresh clone and an empty build folder.
 Release 1.2.2
 -------------
 
-* Commit and run in the README; record runs/release_13.rst.
+* Commit 928c2c5, run release-14 (runs/release_14.rst): one ``make signoff`` in a
+  fresh clone with an empty build folder.
 * The timing views hold the tile boundary: each input's setup constraint is written
   at a 320 ps edge and its hold constraint at a sharp edge, and every pin has
   ``max_transition`` 320 ps and each output with an arc ``max_capacitance``. The

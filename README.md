@@ -9,14 +9,14 @@ is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top](runs/mouhoun_sq_routed.png)
 
-The picture is the routed top (440 x 165 um) of release-13 (release 1.2.2), with the
+The picture is the routed top (440 x 165 um) of release-14 (release 1.2.2), with the
 eight tiles in two rows, the spine between them and the port-buffer rows along the
 north and south die edges; the routed tile of the same run is in
 runs/sq_tile_routed.png.
 
 ## Release 1.2.2
 
-**Release 1.2.2 is commit 2c2665d.** It is release 1.2.1 (571f160) with the slew
+**Release 1.2.2 is commit 928c2c5.** It is release 1.2.1 (571f160) with the slew
 limit held at the tile pins. The RTL, constraints and locked limits are release
 1.2.1's.
 
@@ -32,14 +32,16 @@ limit held at the tile pins. The RTL, constraints and locked limits are release
   the copy and every cell pin of the flat design against the kit's limits, and
   fails on a bad input with one tile pin's cells given a 600 ps edge.
 
-The tile's layout came out with release 1.2.1's figures and the top has a new
-layout (release-13, runs/release_13.rst). Both levels signed off: SIGNOFF PASS at
-`sq_tile` (27 checks passed) and at `mouhoun_sq` (29), `--record` renewed
-runs/signoff.csv, and every project check passed, flat timing included.
-signoff/pending is empty. The run was not one `make signoff`: it was stopped in the
-top's sign-off to add the ECO stage's port step, which was run once by hand with the
-recipe's commands, and the finish, views, sign-offs and checks then ran by their
-own make targets (runs/release_13.rst).
+The tile's layout has release 1.2.1's figures and the top has a new layout. Release-14
+(runs/release_14.rst) is one `make signoff` of 928c2c5 in a fresh clone with an
+empty build folder: SIGNOFF PASS at `sq_tile` (26 checks passed) and at
+`mouhoun_sq` (28), `--record` rewrote runs/signoff.csv unchanged, and every
+project check passed, flat timing included. Sign-off's `lock` check was not
+applicable there, since the clone's folder has no locked limits beside it; run
+with `--only lock` in a checkout that has them, at the same commit, it passed at
+both levels. `make compare-builds` found the run equal to an earlier build of the
+same stage inputs in all 89 items, from synthesis to sign-off's figures.
+signoff/pending is empty.
 
 Earlier releases (1.0 at 93abad0, 1.0.1 at 34d8f07, 1.1 at 70648ac, 1.2 at 5086fed,
 1.2.1 at 571f160)
@@ -48,7 +50,7 @@ folder; what each changed and measured is in doc/release_notes.rst.
 
 | target | limit | measured, release 1.2.2 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (27 checks passed) and SIGNOFF PASS mouhoun_sq (29 passed), nothing pending | `signoff run --record` at each level |
+| sign-off | SIGNOFF PASS at both levels, func and shift | SIGNOFF PASS sq_tile (26 checks passed) and SIGNOFF PASS mouhoun_sq (28 passed), `lock` not applicable in the clean clone and passed beside the locked limits; nothing pending | `signoff run --record` at each level |
 | core clock | 1.176 ns at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | tile setup +9.1 ps, hold +5.3 ps (FF); top setup +19.3 ps, hold +7.3 ps (SS, shift) and +8.0 ps (FF) | sign-off slack |
 | searches per cycle | 3 | 3.000 on RTL and on both netlists (the bench fails below 3) | sign-off bench and gatesim |
 | store writes per cycle | 1 sustained, 2 in bursts | 1.000 sustained; bursts of 2 in test=bursts | sign-off bench |
@@ -123,10 +125,6 @@ The project's own checks, each with a bad-input target that must fail:
 
 signoff/pending is empty: both levels sign off and no item is waived. What remains:
 
-- The run that made release 1.2.2 was not one `make signoff` (runs/release_13.rst):
-  the ECO stage's port step was run by hand on the stage's database, and the stage's
-  sessions were not run again once its recipe had changed. No second build of
-  release 1.2.2 was made.
 - The top's Liberty views carry no arc for the AXI4-Lite ports, which are timed
   against `axi_clk`, a clock generated inside the top (integration notes, section
   Hand-off views). A user times them with the top's SDC.
@@ -153,10 +151,10 @@ signoff/pending is empty: both levels sign off and no item is waived. What remai
   Two top-level mutants survive, as in release 1.0.1: bit 23 of the FLUSHES counter,
   which no bench run of the allowed length reaches, and a window compare in the first
   tile that its tied segment number makes constant (doc/plan.rst, section Mutants).
-- Repeatability: release-13's tile, built again from its global route stage, gave
-  release 1.2.1's figures in every tile row of runs/signoff.csv. `optimize_mirroring`
-  still orders its work by memory address, so another OpenROAD build or allocator
-  could differ.
+- Repeatability: release-14 and the earlier build of the same stage inputs agree in
+  every stage database, log figure, view and sign-off figure of both levels, at
+  eight threads on this machine. `optimize_mirroring` still orders its work by memory
+  address, so another OpenROAD build or allocator could differ.
 - The top's setup margin is +19.3 ps at SS (release 1.2: +43.1 ps); the worst path is
   from the input port `st1_index[1]` through its ECO buffer.
 - Most north and south port wires reach the spine through the 3 um channels between
